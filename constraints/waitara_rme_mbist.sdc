@@ -67,7 +67,7 @@ set_output_delay {*}$core_outside -min 0 $core_misc_outputs
 
 # Resets
 # Bound the core reset pin by one core period in place of recovery, because it reaches only the clear pins of its
-# two-stage synchronizer
+# two two-stage synchronizers, one on core_clk and one on cfg_clk for the AXI4-Lite slave
 set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
 
 # Bound the cfg reset pin by one cfg_clk period in place of recovery, because it reaches only its own synchronizer

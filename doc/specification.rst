@@ -650,7 +650,7 @@ the BIST bus, the functional enables are forced off, and the three input streams
 Full scan
 ~~~~~~~~~
 
-Every flop except the four reset synchronizer flops is on a scan chain (scan design as in *Dependable
+Every flop except the six reset synchronizer flops is on a scan chain (scan design as in *Dependable
 Computing: A Multilevel Approach*, Part III (Faults: Logical Deviations), Sec. 11.4). The scan flops have no
 asynchronous reset, which is why all other flops reset synchronously. The 32 chains are stitched by placement
 after global placement, each within one clock tree, and need no lockup latch. No chain ends on a
@@ -673,7 +673,8 @@ Resets
 ------
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and released through a two-stage
-synchronizer (``rme_reset_sync``, bypassed in ``test_mode``). All other flops reset synchronously from the
+synchronizer (``rme_reset_sync``, bypassed in ``test_mode``). ``core_rst_n`` has a second synchronizer on
+``cfg_clk`` (``u_core_reset_cfg``) for the AXI4-Lite slave. All other flops reset synchronously from their
 synchronizer's output.
 
 .. list-table::
@@ -715,8 +716,8 @@ core edges and so at least 2 ``cfg_clk`` edges. A cfg reset of 3 ``cfg_clk`` cyc
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset alone leaves ``u_cfg`` running. The slave sees the synchronized core reset in its own domain (a timed
-path between the two related clocks). It answers with SLVERR any access that it had accepted and not yet answered,
+A core reset alone leaves ``u_cfg`` running. The slave sees the core reset through its own synchronizer on ``cfg_clk``,
+so its readies fall as soon as ``core_rst_n`` falls and are launched from ``cfg_clk`` flops after the release. It answers with SLVERR any access that it had accepted and not yet answered,
 and the register is not changed. It holds its address and write readies low until the sweep has ended. ``cfg_irq``
 falls with the interrupt state, which the core reset clears. You must write ``SESSION`` after each core reset,
 since the three input streams stay closed until then. Completions that still carry the old session are dropped and
@@ -1010,7 +1011,7 @@ Cell budget
      - 9,000
    * - PG counter numbers, generations, re-issue and valid flags, with their read multiplexers
      - 6,000
-   * - Wildcard CAM, 8 entries
+   * - Wildcard CAM, 8 entries (planned; 4 built)
      - 5,000
    * - SEC-DED: 9 decoders of (128,120), 5 of (64,57), 7 encoders
      - 14,000
@@ -1033,8 +1034,7 @@ the register file 8,800, the counter unit 3,000. The estimate above missed the p
 counts and logs of 14 memories, and the synchronous reset gate in front of every flop, which ASAP7 needs because
 its flops have no reset. The planned size is therefore corrected to about 108,000 cells. The locked ceiling of
 104,000 cells is exceeded by 4%, which is listed as a miss in signoff/pending. By the sizing rule
-``WILDCARD_ENTRIES`` should be 4, since every legal value leaves the count far above 52,000, but it stays at 8
-until the bench has run with 4, which is also listed.
+``WILDCARD_ENTRIES`` is 4, the smallest legal value, since every legal value leaves the count far above 52,000.
 
 The PG flops are 256 x 12 = 3,072 flops, and their 256-way read multiplexer for the C1 lookup adds about 3,000
 cells. The estimate is above the 52,000 of the requirements. ``WILDCARD_ENTRIES`` (4 to 16, about 625 cells an

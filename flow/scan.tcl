@@ -9,7 +9,7 @@ proc replace_scan_flops {} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
-    if {[regexp {u_(core|cfg)_reset\\?/} $name]} continue
+    if {[regexp {u_(core|cfg)_reset(_cfg)?\\?/} $name]} continue
     set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
     set nets {}
     foreach pin {CLK D QN} {

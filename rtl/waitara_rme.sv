@@ -1,7 +1,7 @@
 // Waitara-RME rendezvous match engine
 
 module waitara_rme #(
-  parameter int WILDCARD_ENTRIES = 8
+  parameter int WILDCARD_ENTRIES = 4
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,
@@ -58,6 +58,7 @@ module waitara_rme #(
   // Resets
   logic core_reset_n;
   logic cfg_reset_n;
+  logic core_reset_cfg_n;
 
   // Ingress and egress streams between the skid buffers and the units
   logic stream_open;
@@ -206,6 +207,15 @@ module waitara_rme #(
     .rst_n_async(cfg_rst_n),
     .test_mode  (test_mode),
     .rst_n_sync (cfg_reset_n)
+  );
+
+  // The AXI4-Lite slave sees the core reset through a synchronizer of its own clock, so that its ready outputs
+  // close at once when core_rst_n falls and are launched from cfg_clk registers once it rises
+  rme_reset_sync u_core_reset_cfg (
+    .clk        (cfg_clk),
+    .rst_n_async(core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (core_reset_cfg_n)
   );
 
   // Open the input streams once the core is swept, a session is set and BIST is off.
@@ -444,7 +454,7 @@ module waitara_rme #(
   rme_cfg_axil u_cfg (
     .clk         (cfg_clk),
     .rst_n       (cfg_reset_n),
-    .core_rst_n  (core_reset_n),
+    .core_rst_n  (core_reset_cfg_n),
     .awaddr      (cfg_awaddr),
     .awvalid     (cfg_awvalid),
     .awready     (cfg_awready),

@@ -245,7 +245,7 @@ for {set index 0} {$index < 32} {incr index} {
   if {!$ended} { fail "chain $index does not reach scan_in\[$index\]" }
   if {$length == 0} { fail "chain $index holds no scan flop" }
   if {[dict size $roots] != 1} { fail "chain $index spans clocks [dict keys $roots]" }
-  if {$last ne "" && [regexp {reset/stage1} [plain_name $last]]} { fail "chain $index ends on a synchronizer's first stage" }
+  if {$last ne "" && [regexp {reset(_cfg)?/stage1} [plain_name $last]]} { fail "chain $index ends on a synchronizer's first stage" }
   incr chained $length
   puts "check: chain $index has $length flops on [dict keys $roots]"
 }
@@ -256,7 +256,7 @@ foreach inst [$block getInsts] {
 if {$chained != $scan_flops} { fail "$chained flops are chained, of $scan_flops scan flops" }
 set plain_flops 0
 foreach inst [$block getInsts] {
-  if {[regexp {^DFFHQN} [[$inst getMaster] getName]] && ![regexp {u_(core|cfg)_reset/} [plain_name $inst]]} { incr plain_flops }
+  if {[regexp {^DFFHQN} [[$inst getMaster] getName]] && ![regexp {u_(core|cfg)_reset(_cfg)?/} [plain_name $inst]]} { incr plain_flops }
 }
 if {$plain_flops > 0} { fail "$plain_flops flops outside the reset synchronizers have no scan" }
 puts "check: scan chains done"
