@@ -7,6 +7,7 @@ set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+source flow/clock_stats.tcl
 
 # Estimate clock wires on M5, because the platform's clock estimate assumes 51 ohm/um where M5 has 19
 set_wire_rc -clock -layer M5
@@ -46,6 +47,56 @@ foreach iterm $macro_clock_pins {
   $iterm disconnect
 }
 
+# Split each clock gate into clones of at most 24 registers, grouped by location, and size each clone to its
+# fanout in LVT like the flops
+# A gate of up to 189 registers needs a subtree of its own, about 170 ps deep, which the tree builder either pays
+# for by clocking the gate early (the enable path loses it) or adds to the skew. A clone of 24 drives its registers
+# directly.
+set db [ord::get_db]
+set gate_limit 24
+set clones 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
+  }
+  set groups [expr {([llength $loads] + $gate_limit - 1) / $gate_limit}]
+  set size [expr {[llength $loads] <= 8 ? 2 : 3}]
+  $inst swapMaster [$db findMaster ICGx${size}_ASAP7_75t_L]
+  if {$groups < 2} continue
+
+  # Order the loads west to east and give each clone an equal share
+  set loads [lsort -integer -index 0 $loads]
+  set share [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set name "[$inst getName]_clone$group"
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "${name}_gclk"]
+    [$clone findITerm GCLK] connect $clone_net
+    set sum_x 0
+    set sum_y 0
+    set members [lrange $loads [expr {$group * $share}] [expr {($group + 1) * $share - 1}]]
+    foreach load $members {
+      set iterm [lindex $load 1]
+      set location [[$iterm getInst] getLocation]
+      incr sum_x [lindex $location 0]
+      incr sum_y [lindex $location 1]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "cts: $clones clock gate clones"
+detailed_placement
+
 # Build the core_clk and cfg_clk trees
 # BUFx12 and BUFx8 drive the trunk across the 300 um core and over the macro row and keep the clock pins under
 # 60 ps of slew. BUFx6f and BUFx4f are offered for the small branches behind the clock gates, where a strong
@@ -57,7 +108,8 @@ clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
   -balance_levels \
-  -repair_clock_nets
+  -repair_clock_nets \
+  -no_insertion_delay
 report_cts
 
 # Collect the leaf nets of an ungated tree below a clock source net
@@ -134,19 +186,19 @@ estimate_parasitics -placement
 
 # Delay the cfg_clk root until its registers' mean arrival meets core_clk's at the slow corner, because the two
 # clocks are timed together and the tree builder balances each clock on its own
+# Each buffer is measured after it goes in, since the later ones drive a lighter load than the first.
 set core_mean [mean_clock_arrival core_clk slow]
 set cfg_mean [mean_clock_arrival cfg_clk slow]
 puts [format "cts: mean arrival core_clk %.1f ps, cfg_clk %.1f ps" $core_mean $cfg_mean]
-insert_buffer -net cfg_clk -buffer_cell BUFx2_ASAP7_75t_L -buffer_name cfg_clk_delay_0
-estimate_parasitics -placement
-set step [expr {[mean_clock_arrival cfg_clk slow] - $cfg_mean}]
-set delay_buffers [expr {min(40, max(1, round(($core_mean - $cfg_mean) / $step)))}]
-for {set index 1} {$index < $delay_buffers} {incr index} {
-  insert_buffer -net cfg_clk -buffer_cell BUFx2_ASAP7_75t_L -buffer_name cfg_clk_delay_$index
+set delay_buffers 0
+while {$core_mean - $cfg_mean > 10.0 && $delay_buffers < 60} {
+  insert_buffer -net cfg_clk -buffer_cell BUFx2_ASAP7_75t_L -buffer_name cfg_clk_delay_$delay_buffers
+  incr delay_buffers
+  estimate_parasitics -placement
+  set cfg_mean [mean_clock_arrival cfg_clk slow]
 }
-estimate_parasitics -placement
-puts [format "cts: %d delay buffers of %.1f ps on cfg_clk, mean arrival %.1f ps" \
-  $delay_buffers $step [mean_clock_arrival cfg_clk slow]]
+puts [format "cts: %d delay buffers on cfg_clk, mean arrival %.1f ps against %.1f ps" $delay_buffers $cfg_mean \
+  $core_mean]
 detailed_placement
 
 # Read the constraints again for the delayed cfg_clk
@@ -154,6 +206,7 @@ read_sdc flow/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage "after the tree"
+report_sink_classes
 
 # Repair slew and capacitance left after the tree, with test_mode and the BIST select free, because repair_design
 # skips nets that the functional case analysis holds constant, and those switch in the other modes
@@ -179,6 +232,7 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_stage "after repair"
+report_sink_classes
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_design_area

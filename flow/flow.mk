@@ -68,7 +68,7 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/place.key
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/place.log flow/place.tcl
 
 # Clock trees and repair at both corners
-$(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/placed.odb flow/setup.tcl flow/cts.tcl flow/flow.sdc \
+$(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/placed.odb flow/setup.tcl flow/cts.tcl flow/clock_stats.tcl flow/flow.sdc \
     constraints/waitara_rme_func.sdc FORCE
 	$(call content_key)
 

@@ -63,11 +63,9 @@ report_design_area
 check_antennas -report_file build/flow/antennas.rpt
 write_db build/flow/grt.odb
 
-# Use eight threads for detailed routing only while the machine is otherwise idle
-set load [lindex [split [string trim [exec cat /proc/loadavg]]] 0]
-set threads [expr {$load < 2.0 ? 8 : 4}]
-set_thread_count $threads
-puts "route: detailed route on $threads threads at a load of $load"
+# Route in detail on eight threads, a fixed count so that runs repeat exactly
+set_thread_count 8
+puts "route: detailed route on 8 threads"
 
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc build/flow/route_drc.rpt -verbose 1
 set violations 0

@@ -29,14 +29,32 @@ step() {
     fi
 }
 
-# functional checks on the sources
-step signoff-function signoff run signoff/waitara_rme.toml --only lock,design,bench,mutants
+# record a command's exit status, for a step run in the background
+background() {
+    local name=$1
+    shift
+    echo "=== $name (in the background): $*"
+    ( "$@" > "build/ci/$name.background.log" 2>&1; echo $? > "build/ci/$name.status" ) &
+}
+
+# a finished background step, counted like the others
+collect() {
+    local name=$1
+    wait
+    step "$name" bash -c "cat build/ci/$name.background.log; exit \$(cat build/ci/$name.status)"
+}
+
+# functional checks on the sources, beside the flow
+rm -f build/ci/*.status
+background signoff-function signoff run signoff/waitara_rme.toml --only lock,design,bench,coverage,mutants -j 8 \
+    --out build/ci/signoff
 step unit make -s unit
 
 # flow through global placement, with the floorplan and early checks
 step place make -s place
 step floorplan-check make -s check-floorplan
 step signoff-early make -s early
+collect signoff-function
 
 for name in "${listed[@]}"; do
     echo "listed miss: $name ($(grep "^$name " signoff/pending | cut -d' ' -f2-))"

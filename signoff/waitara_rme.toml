@@ -6,7 +6,7 @@ patience = 4
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
-synth = "build/flow/synth/waitara_rme.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/final/waitara_rme.odb"
 gds = "build/flow/final/waitara_rme.gds"
 
