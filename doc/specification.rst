@@ -5,7 +5,7 @@ Waitara-RME (``waitara_rme``) is the rendezvous match engine of one port of a 40
 incoming RTS header against the receives that the host has posted, arms a get for each match, and counts the
 completions of those gets against programmed thresholds that fire triggers. An RTS that finds no receive is kept
 as unexpected, and a new receive searches those first. The block is hardened flat in ASAP7, with one core
-clock at 800 MHz, about 108,000 standard cells (52,000 planned, see the cell budget) and 14 SRAM macros.
+clock at 800 MHz, about 99,000 standard cells (52,000 planned, see the cell budget) and 14 SRAM macros.
 
 This page describes how the block is built and how fast it runs. What you see at the ports (signals, header
 formats, registers and the outcome wherever two requests meet) is specified in *Waitara-RME interface*
@@ -657,7 +657,8 @@ after global placement, each within one clock tree, and need no lockup latch. No
 synchronizer. The ASAP7 scan flop has only an inverted output, and the shift simulation accounts for the
 inversion at each flop of a chain. With about 20,000 flops, a chain holds about 630.
 
-Clock gates are ICGx1 cells behind ``rme_clock_gate``, with the test enable on ``scan_en``. Each gate's enable is
+Clock gates are ICGx1 cells behind ``rme_clock_gate``, with the test enable on ``scan_en``. Before the clock tree, the
+flow splits each gate into clones of at most 24 registers and sizes them to ICGx2 or ICGx3 (run 009). Each gate's enable is
 forced on while its domain's reset is asserted, so that gated registers see the clock edges of the reset.
 
 Memory BIST
@@ -1026,15 +1027,16 @@ Cell budget
    * - Total
      - about 59,500
 
-The first synthesis (run 000, ORFS with the speed script, WC corner) gave 107,968 cells, of them 20,213
-flops and 451 clock gates, about twice the plan. Per unit, measured by Yosys alone: the match pipeline with its
-tables about 50,000 (the posted table 15,800, the unexpected store 15,600, the CAM 3,600), the get arm 23,400,
-the register file 8,800, the counter unit 3,000. The estimate above missed the per-entry flag logic of the
-1,536 table entries (about 7,000 cells), the 16-entry result queue and the PG lookup (about 6,000 more), the ECC
-counts and logs of 14 memories, and the synchronous reset gate in front of every flop, which ASAP7 needs because
-its flops have no reset. The planned size is therefore corrected to about 108,000 cells. The locked ceiling of
-104,000 cells is exceeded by 4%, which is listed as a miss in signoff/pending. By the sizing rule
-``WILDCARD_ENTRIES`` is 4, the smallest legal value, since every legal value leaves the count far above 52,000.
+The first synthesis (run 000, ORFS with the speed script, WC corner) gave 107,968 cells with eight wildcard
+entries, about twice the plan. Per unit, measured by Yosys alone: the match pipeline with its tables about
+50,000 (the posted table 15,800, the unexpected store 15,600, the CAM 3,600), the get arm 23,400, the register
+file 8,800, the counter unit 3,000. The estimate above missed the per-entry flag logic of the 1,536 table
+entries (about 7,000 cells), the 16-entry result queue and the PG lookup (about 6,000 more), the ECC counts and
+logs of 14 memories, and the synchronous reset gate in front of every flop, which ASAP7 needs because its flops
+have no reset. By the sizing rule ``WILDCARD_ENTRIES`` is 4, the smallest legal value, since every legal value
+leaves the count far above 52,000. With 4 entries the synthesis of run 008 gave 98,753 cells, of them 20,038
+flops and 1,983 clock gates, and the planned size is corrected to about 99,000 cells, within the locked
+ceiling of 104,000.
 
 The PG flops are 256 x 12 = 3,072 flops, and their 256-way read multiplexer for the C1 lookup adds about 3,000
 cells. The estimate is above the 52,000 of the requirements. ``WILDCARD_ENTRIES`` (4 to 16, about 625 cells an
@@ -1061,9 +1063,11 @@ model-checked before the match pipeline RTL was written (doc/models.rst). The mo
 * A write queue admits an insert only while its occupancy plus the operations of its kind in M2 to M5 fits its
   depth.
 
-The replay cases of the counterexamples are in tests/cases/model_counterexamples.txt. They are not yet replayed
-by the testbench, and four of them (8, 10, 11, 12) expect a fixed outcome for an RTS and a receive of one key
-within 8 cycles, where the interface leaves the order free.
+The replay cases of the counterexamples are in tests/cases/model_counterexamples.txt, and each is a directed
+sequence in the testbench whose note names it (cases 2 to 7 in the tables run, 8 to 12 in the race run, case 1
+in the return_ack test). Four of them (8, 10, 11, 12) expect a fixed outcome for an RTS and a receive of one key
+within 8 cycles, where the interface leaves the order free, so the testbench checks the pairing and that nothing
+is left behind, not the order.
 
 Verification plan
 -----------------

@@ -12,6 +12,18 @@ set_wire_rc -clock -layer M5
 # Keep signals and clocks on M2 to M7, because M8 and M9 carry the top's grid and M1 holds the cell pins
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Keep the double-spacing rule only on the upper levels of the two trunks
+# The tree builder gives it to all 10,000 clock nets, and the global router then spent its congestion iterations
+# taking it off one net at a time.
+set cleared_rules 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  if {[regexp {^clknet_[0-5]_[0-9_]+_(core|cfg)_clk$} [$net getName]]} continue
+  $net setNonDefaultRule NULL
+  incr cleared_rules
+}
+puts "route: double-spacing rule taken off $cleared_rules clock nets"
+
 # Reserve routing capacity by layer
 # M2 and M3 carry most pin escapes in the dense logic between the macro rows, and M5 to M7 lose tracks to the straps,
 # which the router already sees as obstructions, so the upper layers keep most of their capacity.

@@ -16,4 +16,6 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 005    2bf886c + work     Placement repair (scratch session)  -84.8    -41.8    n/a       n/a       n/a        n/a
 006    9843fbe            Placement, ideal clocks             -314.2   -662.9   n/a       n/a       n/a        31,449
 007    2f97742            Placement, ideal clocks             -183.9   -6.6     n/a       n/a       n/a        31,286
+008    ae628bd            Placement, ideal clocks             -100.9   -20.9    n/a       n/a       n/a        30,974
+009    959a40e            CTS with repair (cts.odb)           -19.1    -0.7     -79.1     n/a       n/a        33,865
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

@@ -55,3 +55,14 @@ reason = "asynchronous reset pins, asserted asynchronously and released through 
 what = "unread_input"
 names = ["cfg_awprot", "cfg_arprot"]
 reason = "the register file has no privileged or secure registers, so the protection attributes are ignored"
+
+# coverage: code that no functional input reaches
+[[coverage.exclude]]
+module = "rme_match_pipe"
+text = ["default: begin"]
+reason = "walk_state_q is only ever loaded with the six WALK_* codes, so the default arm for codes 6 and 7 is never taken"
+
+[[coverage.exclude]]
+module = "rme_counter_unit"
+text = ["else if (take_completion) begin"]
+reason = "the C1 payload flops are clocked only through u_c1_gate, whose enable is take_request || take_completion; with scan_en low no edge arrives when neither holds, so the implicit else never runs"

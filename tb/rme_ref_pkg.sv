@@ -186,6 +186,8 @@ package rme_ref_pkg;
     int               gets_armed;
     int               counted;
     int               latency;
+    int               pr_inserts;
+    int               uk_inserts;
 
     function new(int entries);
       cam_size = entries;
@@ -222,6 +224,8 @@ package rme_ref_pkg;
       accept_seen.delete();
       cpl_error_count = 0;
       cpl_error = '0;
+      pr_inserts = 0;
+      uk_inserts = 0;
     endfunction
 
     // Sequence numbers
@@ -311,7 +315,7 @@ package rme_ref_pkg;
     function int blocked_sum();
       int sum = 0;
       foreach (rej[h]) sum += rej[h];
-      return sum;
+      return sum > 2047 ? 2047 : sum;
     endfunction
 
     // RTS lookup
@@ -379,6 +383,7 @@ package rme_ref_pkg;
           uk[u][i].seq = number;
           uk[u][i].old = mark_old;
           uk[u][i].id = next_id;
+          uk_inserts++;
           uk[u][i].bad_key = inject[4 + u] == 2;
           uk[u][i].bad_desc = inject[6 + 2 * u] == 2 || inject[7 + 2 * u] == 2;
           inject[4 + u] = 0;
@@ -451,6 +456,7 @@ package rme_ref_pkg;
           if (!pr[b][i].valid) begin
             pr[b][i] = '{1, inject[b] == 2, rcv.key, 0, 0, rcv.handle, rcv.counter, number, mark_old};
             inject[b] = 0;
+            pr_inserts++;
             return;
           end
         end

@@ -388,9 +388,11 @@ module waitara_rme_tb;
     return sum;
   endfunction
 
+  int cpl_segments = 0;
+
   function automatic void active_add(int index, logic [1:0] generation);
     int backlog = cpl_backlog();
-    int count = backlog < 160 ? 3 : (backlog < 320 ? 2 : 1);
+    int count = cpl_segments > 0 ? cpl_segments : (backlog < 160 ? 3 : (backlog < 320 ? 2 : 1));
     active.push_back('{index, generation, count});
   endfunction
 
@@ -434,8 +436,8 @@ module waitara_rme_tb;
     if (cycle > cycle_limit) fail("watchdog: cycle limit reached");
 
     // Readies during reset, sweep and a closed session. The sweep starts when the two-stage
-    // synchronizer releases, two edges after the pin.
-    if (core_rst_n == 0 || cycle <= core_release_cycle + 2 + SWEEP_CYCLES) begin
+    // synchronizer releases, two edges after the pin, or at once with test_mode set.
+    if (core_rst_n == 0 || cycle <= core_release_cycle + (test_mode ? 0 : 2) + SWEEP_CYCLES) begin
       if (rts_tready || rcv_tready || cpl_tready) fail("stream tready high during core reset or counter sweep");
       if (cfg_awready || cfg_wready || cfg_arready) fail("AXI4-Lite ready high during core reset or counter sweep");
     end
@@ -680,22 +682,25 @@ module waitara_rme_tb;
   endtask
 
   // Returns the response, or -1 when a cfg reset cut the access
-  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb, output int resp);
+  // A positive lead presents the address that many cfg cycles before the data, a negative one after it
+  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb, output int resp, input int lead = 0);
     bit aw_done = 0;
     bit w_done = 0;
     int guard = 0;
+    int waited = 0;
     resp = -1;
     @(posedge cfg_clk);
     @(negedge core_clk);
     if (!cfg_rst_n) return;
     cfg_awaddr = addr;
     cfg_awprot = $urandom;
-    cfg_awvalid = 1;
+    cfg_awvalid = lead >= 0;
     cfg_wdata = data;
     cfg_wstrb = strb;
-    cfg_wvalid = 1;
+    cfg_wvalid = lead <= 0;
     while (!(aw_done && w_done)) begin
       @(posedge cfg_clk);
+      waited++;
       if (!cfg_rst_n) begin
         @(negedge core_clk);
         cfg_awvalid = 0;
@@ -718,6 +723,8 @@ module waitara_rme_tb;
         cfg_wvalid = 0;
         cfg_wdata = $urandom;
       end
+      if (!aw_done && waited >= -lead) cfg_awvalid = 1;
+      if (!w_done && waited >= lead) cfg_wvalid = 1;
       if (++guard > AXI_TIMEOUT) fail($sformatf("AXI4-Lite write to %h not taken", addr));
     end
     guard = 0;
@@ -1057,6 +1064,75 @@ module waitara_rme_tb;
       if (at < 0) fail("armed get not found");
       armed.push_back('{get_log[at].beat.index, get_log[at].beat.generation, rts_list[k].handle});
     end
+  endtask
+
+  // Keys placed at a chosen index. Byte 0 enters every index unrotated, so it sets the index.
+  function automatic logic [63:0] key_at_pr(int bank, logic [7:0] index, logic [63:0] key);
+    key[7:0] = 8'h00;
+    key[7:0] = index ^ pr_index(key, bank);
+    return key;
+  endfunction
+
+  function automatic logic [63:0] key_at_uk(int bank, logic [7:0] index, logic [63:0] key);
+    key[7:0] = 8'h00;
+    key[7:0] = index ^ uk_index(key, bank);
+    return key;
+  endfunction
+
+  // Find a key of another source with the same UK indices, PR bank 0 index and bucket. The hashes
+  // are linear, so the source difference must hash to zero.
+  function automatic logic [63:0] twin_key(logic [63:0] key);
+    for (int high = 0; high < 16; high++) begin
+      for (int middle = 0; middle < 256; middle++) begin
+        logic [63:0] diff = '0;
+        if (high == 0 && middle == 0) continue;
+        diff[47:40] = 8'(middle);
+        diff[51:48] = 4'(high);
+        // Rotating a byte by 4 twice gives it back, which solves the bank 0 sum for byte 4
+        diff[39:32] = rot8(rot8(8'(middle), 5) ^ rot8(8'(high), 6), 4);
+        if (uk_index(diff, 0) == 0 && uk_index(diff, 1) == 0 && pr_index(diff, 0) == 0) return key ^ diff;
+      end
+    end
+    fail("no source difference keeps the hashed indices");
+    return key;
+  endfunction
+
+  // Wait for the search to end
+  task automatic wait_search_idle(string what);
+    logic [31:0] data;
+    int polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, data);
+      if (++polls > 100) fail({what, ": search did not end"});
+    end while (data[3]);
+    wait_quiet(400, what);
+  endtask
+
+  // Complete every armed get
+  task automatic complete_all(string what);
+    wait_quiet(4000, what);
+    for (int i = 0; i < PG_ENTRIES; i++)
+      if (model.pg[i].armed) send_cpl(make_cpl(i, model.pg[i].generation, model.session, 0, 1));
+    wait_quiet(4000, what);
+  endtask
+
+  // Find a beat by type and RTS
+  function automatic int find_beat(logic [1:0] kind, logic [15:0] rts_handle, int from = 0);
+    for (int k = get_log.size() - 1; k >= from; k--)
+      if (get_log[k].beat.kind == kind && get_log[k].beat.rts_handle == rts_handle) return k;
+    return -1;
+  endfunction
+
+  task automatic expect_pair(rts_t s, rcv_t r, string what);
+    int at = find_get(s.handle);
+    if (at < 0) fail($sformatf("%s: no GET for RTS %h", what, s.handle));
+    if (get_log[at].beat.rcv_handle != r.handle)
+      fail($sformatf("%s: RTS %h took receive %h, expected %h", what, s.handle, get_log[at].beat.rcv_handle, r.handle));
+  endtask
+
+  task automatic expect_blocked(logic [63:0] key, int count, string what);
+    if (model.rej[bucket_of(key)] != count) fail($sformatf("%s: model bucket count %0d, expected %0d", what, model.rej[bucket_of(key)], count));
+    reg_check(ADDR_BLOCKED, 32'h7ff, model.blocked_sum(), what);
   endtask
 
   // Tests
@@ -1417,6 +1493,11 @@ module waitara_rme_tb;
       send_cpl(make_cpl(get_log[k].beat.index, get_log[k].beat.generation, model.session, 0, 1));
     wait_quiet(3000, "completions");
 
+    model_cases_tables();
+    queue_visibility();
+    fill_tables();
+    occupancy_buckets();
+
     note("blocked count saturates at 1023");
     key = exact_key();
     for (int n = 0; n < 3; n++) send_rts(make_rts(key, 0, n < 2));
@@ -1426,6 +1507,643 @@ module waitara_rme_tb;
     reg_check(ADDR_BLOCKED, 32'h7ff, 32'd1023, "saturated count");
     reg_check(ADDR_STATUS, 32'h20, 32'h20, "blocked_overflow");
     check_irq(6'h10, "blocked overflow");
+
+    note("sum of the blocked counts saturates at 2047");
+    do other = exact_key(); while (bucket_of(other) == bucket_of(key));
+    for (int n = 0; n < 3; n++) send_rts(make_rts(other, 0, n < 2));
+    wait_quiet(400, "block another bucket");
+    for (int n = 0; n < 1023; n++) send_rts(make_rts(other, 0, 0));
+    wait_quiet(4000, "saturate another bucket");
+    reg_check(ADDR_BLOCKED, 32'h7ff, 32'd2046, "two saturated counts");
+    do keys[0] = exact_key(); while (bucket_of(keys[0]) == bucket_of(key) || bucket_of(keys[0]) == bucket_of(other));
+    for (int n = 0; n < 4; n++) send_rts(make_rts(keys[0], 0, n < 2));
+    wait_quiet(400, "third bucket");
+    reg_check(ADDR_BLOCKED, 32'h7ff, 32'd2047, "sum saturated");
+  endtask
+
+  // Hold a bucket at a count of two with B0 and B1 rejected. Their resends are rejected again and
+  // change nothing, but each reads the PR banks, so a stream of them keeps the PR queue from draining.
+  logic [63:0] hold_a;
+  logic [63:0] hold_b;
+  rts_t        hold_rts [2];
+  rts_t        hold_stored [2];
+  int          hold_next = 0;
+
+  task automatic hold_start();
+    hold_a = exact_key();
+    hold_b = twin_key(hold_a);
+    hold_stored[0] = make_rts(hold_a);
+    hold_stored[1] = make_rts(hold_a, 0, 0);
+    hold_rts[0] = make_rts(hold_b, 0, 1);
+    hold_rts[1] = make_rts(hold_b, 0, 0);
+    send_rts(hold_stored[0]);
+    send_rts(hold_stored[1]);
+    wait_quiet(400, "hold: A0 and A1 stored");
+    send_rts(hold_rts[0]);
+    send_rts(hold_rts[1]);
+    wait_quiet(400, "hold: B0 and B1 rejected");
+    expect_blocked(hold_b, 2, "hold bucket");
+    hold_rts[0].retry = 1;
+    hold_rts[1].retry = 1;
+  endtask
+
+  function automatic rts_t hold_resend();
+    rts_t r = hold_rts[hold_next];
+    hold_next ^= 1;
+    return r;
+  endfunction
+
+  task automatic hold_end();
+    send_rcv(make_rcv(hold_a, 104));
+    send_rcv(make_rcv(hold_a, 104));
+    wait_quiet(400, "hold: A taken");
+    send_rts(hold_rts[0]);
+    wait_quiet(400, "hold: B0 accepted");
+    hold_rts[1].first = 1;
+    send_rts(hold_rts[1]);
+    wait_quiet(400, "hold: B1 accepted");
+    send_rcv(make_rcv(hold_b, 104));
+    send_rcv(make_rcv(hold_b, 104));
+    wait_quiet(400, "hold: B taken");
+    expect_blocked(hold_b, 0, "hold bucket released");
+    complete_all("hold completions");
+  endtask
+
+  // Look up a receive whose insert waits in the PR queue
+  task automatic queue_posted(int bank, int slot);
+    logic [63:0] key;
+    logic [63:0] filler;
+    rcv_t r;
+    rts_t s;
+    rts_t cleanup [$];
+    int from;
+
+    // Occupy the lower banks at the key's indices, each with the last of c + 1 receives of its own key
+    key = exact_key();
+    for (int c = 0; c < bank; c++) begin
+      filler = key_at_pr(c, pr_index(key, c), exact_key());
+      for (int n = 0; n <= c; n++) begin
+        send_rcv(make_rcv(filler, 105));
+        cleanup.push_back(make_rts(filler));
+      end
+    end
+    wait_quiet(400, "queue: lower banks");
+    for (int c = 0; c < 4; c++)
+      if (model.pr[c][pr_index(key, c)].valid != (c < bank)) fail($sformatf("queue: bank %0d set-up for PR%0d failed", c, bank));
+
+    // Rotate the queue to the slot
+    while (model.pr_inserts % 4 != slot) begin
+      logic [63:0] spare = exact_key();
+      send_rcv(make_rcv(spare, 105));
+      cleanup.push_back(make_rts(spare));
+      wait_quiet(400, "queue: rotate");
+    end
+
+    r = make_rcv(key, 105);
+    s = make_rts(key);
+    from = get_log.size();
+    send_rcv(r);
+    for (int k = 0; k < 12; k++) send_rts(hold_resend());
+    send_rts(s);
+    for (int k = 0; k < 4; k++) send_rts(hold_resend());
+    wait_quiet(600, "queue: lookup");
+    if (rts_fire_cycle[s.handle] - rcv_fire_cycle[r.handle] < 9) fail("queue: RTS not 9 cycles behind the receive");
+    expect_pair(s, r, $sformatf("receive in the PR%0d queue at slot %0d", bank, slot));
+    foreach (cleanup[k]) send_rts(cleanup[k]);
+    complete_all("queue: cleanup");
+  endtask
+
+  // Look up an RTS whose insert waits in the UK queue, held there by a stream of receives
+  task automatic queue_unexpected(int bank, int slot);
+    logic [63:0] key;
+    rcv_t r;
+    rts_t s;
+    rcv_t cleanup [$];
+    rts_t cleanup_rts [$];
+    int from;
+
+    key = exact_key();
+    if (bank == 1) begin
+      logic [63:0] filler = key_at_uk(0, uk_index(key, 0), exact_key());
+      send_rts(make_rts(filler));
+      cleanup.push_back(make_rcv(filler, 106));
+    end
+    wait_quiet(400, "queue: lower bank");
+    for (int u = 0; u < 2; u++)
+      if (model.uk[u][uk_index(key, u)].valid != (u < bank)) fail($sformatf("queue: bank %0d set-up for UK%0d failed", u, bank));
+    while (model.uk_inserts % 4 != slot) begin
+      logic [63:0] spare = exact_key();
+      send_rts(make_rts(spare));
+      cleanup.push_back(make_rcv(spare, 106));
+      wait_quiet(400, "queue: rotate");
+    end
+
+    s = make_rts(key);
+    r = make_rcv(key, 106);
+    from = get_log.size();
+    send_rts(s);
+    for (int k = 0; k < 17; k++) begin
+      rcv_t other = make_rcv(exact_key(), 106);
+      if (k == 12) send_rcv(r);
+      else begin
+        send_rcv(other);
+        cleanup_rts.push_back(make_rts(other.key));
+      end
+    end
+    wait_quiet(600, "queue: lookup");
+    if (rcv_fire_cycle[r.handle] - rts_fire_cycle[s.handle] < 9) fail("queue: receive not 9 cycles behind the RTS");
+    expect_pair(s, r, $sformatf("RTS in the UK%0d queue at slot %0d", bank, slot));
+    foreach (cleanup[k]) send_rcv(cleanup[k]);
+    foreach (cleanup_rts[k]) send_rts(cleanup_rts[k]);
+    complete_all("queue: cleanup");
+  endtask
+
+  task automatic queue_visibility();
+    note("inserts seen in the write queues, at each PR and UK bank and queue slot");
+    hold_start();
+    for (int bank = 0; bank < 4; bank++)
+      for (int slot = 0; slot < 4; slot++) queue_posted(bank, slot);
+    hold_end();
+    for (int bank = 0; bank < 2; bank++)
+      for (int slot = 0; slot < 4; slot++) queue_unexpected(bank, slot);
+  endtask
+
+  // Fill every table entry
+  task automatic fill_tables();
+    rcv_t posted [$];
+    rts_t stored [$];
+    rcv_t extra;
+    rts_t refused;
+    int resp;
+
+    if (model.pr_used() != 0 || model.cam_used() != 0 || model.uk_used() != 0) fail("fill: tables not empty");
+    note("every posted-receive entry, bank by bank");
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 256; i++) begin
+        rcv_t r = make_rcv(key_at_pr(b, 8'(i), exact_key()), 8'(i));
+        posted.push_back(r);
+        send_rcv(r);
+      end
+    wait_quiet(3000, "fill PR");
+    if (model.pr_used() != 1024) fail($sformatf("fill: model holds %0d posted receives", model.pr_used()));
+    note("wildcard table filled with exact receives, then a wildcard returned");
+    for (int e = 0; e < cam_size; e++) begin
+      rcv_t r = make_rcv(exact_key(), 107);
+      posted.push_back(r);
+      send_rcv(r);
+    end
+    extra = make_rcv({wild_context(), 20'($urandom), 32'($urandom)}, 107, 0, 1);
+    send_rcv(extra);
+    wait_quiet(400, "fill CAM");
+    reg_check(ADDR_RETURN, 32'hffff_ffff, {16'd1, extra.handle}, "one receive returned with every table full");
+    reg_write(ADDR_RETURN_ACK, 32'h1);
+    send_rcv(extra);
+    wait_quiet(400, "repost while full");
+    reg_check(ADDR_RETURN, 32'hffff_ffff, {16'd1, extra.handle}, "reposted receive returned again");
+    reg_write(ADDR_RETURN_ACK, 32'h1);
+
+    note("an RTS for every posted receive");
+    auto_cpl = 1;
+    cpl_segments = 1;
+    foreach (posted[k]) send_rts(make_rts(posted[k].key));
+    drain_completions();
+    if (model.pr_used() != 0 || model.cam_used() != 0) fail("fill: posted receives left");
+    send_rcv(extra);
+    wait_quiet(400, "repost into empty tables");
+    send_rts(make_rts(extra.key));
+    drain_completions();
+
+    note("every unexpected entry, bank by bank, then a reject");
+    for (int u = 0; u < 2; u++)
+      for (int i = 0; i < 256; i++) begin
+        rts_t r = make_rts(key_at_uk(u, 8'(i), exact_key()));
+        stored.push_back(r);
+        send_rts(r);
+      end
+    wait_quiet(2000, "fill UK");
+    if (model.uk_used() != 512) fail($sformatf("fill: model holds %0d unexpected RTS", model.uk_used()));
+    refused = make_rts(exact_key());
+    send_rts(refused);
+    wait_quiet(400, "UK full");
+    if (find_beat(TYPE_REJECT, refused.handle) < 0) fail("fill: RTS not rejected with the store full");
+    expect_blocked(refused.key, 1, "reject with the store full");
+    foreach (stored[k]) send_rcv(make_rcv(stored[k].key, 108));
+    drain_completions();
+    refused.retry = 1;
+    send_rts(refused);
+    wait_quiet(400, "resend");
+    expect_blocked(refused.key, 0, "resend accepted");
+    send_rcv(make_rcv(refused.key, 108));
+    drain_completions();
+    cpl_segments = 0;
+    auto_cpl = 0;
+  endtask
+
+  // Check the occupancy of each context bucket. Five RTS are stored and taken, and a wildcard must
+  // then skip the search. A search costs 512 cycles, so only every ninth bucket also has a wildcard
+  // take one of the five by searching.
+  task automatic occupancy_buckets();
+    if (model.uk_used() != 0) fail("occupancy: unexpected store not empty");
+    note("occupancy of every context bucket, search in every ninth, skip once emptied");
+    auto_cpl = 1;
+    cpl_segments = 1;
+    for (int c = 0; c < 64; c++) begin
+      logic [11:0] context_id = {6'($urandom), 6'(c)};
+      bit search = c % 9 == 0;
+      rts_t s [5];
+      rcv_t w;
+      rcv_t empty;
+      longint start;
+      for (int k = 0; k < 5; k++) begin
+        s[k] = make_rts({context_id, 20'($urandom), 32'($urandom)});
+        send_rts(s[k]);
+      end
+      w = make_rcv({context_id, 20'($urandom), s[2].key[31:0]}, 109, 1, 0);
+      if (search) send_rcv(w, cycle + 16);
+      for (int k = 0; k < 5; k++) if (k != 2 || !search) send_rcv(make_rcv(s[k].key, 109), cycle + 16);
+      empty = make_rcv({context_id, 20'($urandom), 32'($urandom)}, 109, 0, 1);
+      send_rcv(empty);
+      start = cycle;
+      while (!rcv_fire_cycle.exists(empty.handle)) begin
+        @(posedge core_clk);
+        if (cycle - start > 2000) fail($sformatf("occupancy bucket %0d: receives not taken", c));
+      end
+      wait_cycles(12);
+      reg_check(ADDR_STATUS, 32'h8, 32'h0, $sformatf("no search in emptied bucket %0d", c));
+      if (search) expect_pair(s[2], w, $sformatf("search in bucket %0d", c));
+      send_rts(make_rts({context_id, empty.key[51:32], 32'($urandom)}));
+      wait_quiet(400, "occupancy: wildcard taken");
+    end
+    drain_completions();
+    cpl_segments = 0;
+    auto_cpl = 0;
+  endtask
+
+  // Model counterexamples
+  task automatic model_case_reject_order();
+    logic [63:0] a = exact_key();
+    logic [63:0] b = twin_key(a);
+    rts_t a0 = make_rts(a);
+    rts_t a1 = make_rts(a, 0, 0);
+    rts_t b0 = make_rts(b, 0, 1);
+    rts_t b1 = make_rts(b, 0, 0);
+    rcv_t r0 = make_rcv(b, 110);
+    rcv_t r1 = make_rcv(b, 110);
+    int from = get_log.size();
+    note("model case 2: overtaking after a reject");
+    send_rts(a0);
+    send_rts(a1);
+    wait_quiet(400, "case 2: A stored");
+    send_rts(b0);
+    send_rts(b1);
+    wait_quiet(400, "case 2: B rejected");
+    expect_blocked(b, 2, "case 2: B0 and B1 rejected");
+    send_rcv(make_rcv(a, 110));
+    send_rcv(make_rcv(a, 110));
+    wait_quiet(400, "case 2: A taken");
+    b0.retry = 1;
+    send_rts(b0);
+    wait_quiet(400, "case 2: B0 resent");
+    expect_blocked(b, 1, "case 2: B0 accepted");
+    b1.retry = 1;
+    b1.first = 1;
+    send_rts(b1);
+    wait_quiet(400, "case 2: B1 resent");
+    expect_blocked(b, 0, "case 2: B1 accepted");
+    send_rcv(r0);
+    send_rcv(r1);
+    wait_quiet(400, "case 2: B taken");
+    expect_log(from, '{TYPE_ACCEPT, TYPE_ACCEPT, TYPE_REJECT, TYPE_REJECT, TYPE_GET, TYPE_GET, TYPE_ACCEPT, TYPE_ACCEPT, TYPE_GET, TYPE_GET},
+               '{a0.handle, a1.handle, b0.handle, b1.handle, a0.handle, a1.handle, b0.handle, b1.handle, b0.handle, b1.handle}, "case 2");
+    expect_pair(b0, r0, "case 2");
+    expect_pair(b1, r1, "case 2");
+  endtask
+
+  task automatic model_case_retry_behind();
+    logic [63:0] a = exact_key();
+    logic [63:0] b = twin_key(a);
+    rts_t a0 = make_rts(a);
+    rts_t a1 = make_rts(a, 0, 0);
+    rts_t b0 = make_rts(b, 0, 1);
+    rts_t b1 = make_rts(b, 0, 0);
+    rcv_t r0 = make_rcv(b, 111);
+    int from;
+    note("model case 3: a retried RTS does not pass an older rejected one");
+    send_rts(a0);
+    send_rts(a1);
+    wait_quiet(400, "case 3: A stored");
+    send_rts(b0);
+    send_rts(b1);
+    wait_quiet(400, "case 3: B rejected");
+    send_rcv(make_rcv(a, 111));
+    wait_quiet(400, "case 3: one way free");
+    b0.retry = 1;
+    b1.retry = 1;
+    from = get_log.size();
+    send_rts(b0);
+    send_rts(b1);
+    wait_quiet(400, "case 3: both resent");
+    expect_log(from, '{TYPE_ACCEPT, TYPE_REJECT}, '{b0.handle, b1.handle}, "case 3: resends");
+    expect_blocked(b, 1, "case 3: retried B1 not counted");
+    b1.first = 1;
+    send_rts(b1);
+    wait_quiet(400, "case 3: B1 with first");
+    send_rcv(r0);
+    wait_quiet(400, "case 3: receive for B");
+    expect_pair(b0, r0, "case 3");
+    send_rts(b1);
+    wait_quiet(400, "case 3: B1 accepted");
+    expect_blocked(b, 0, "case 3: bucket released");
+    send_rcv(make_rcv(a, 111));
+    send_rcv(make_rcv(b, 111));
+    wait_quiet(400, "case 3: cleanup");
+  endtask
+
+  task automatic model_case_first_passes();
+    logic [63:0] a = exact_key();
+    logic [63:0] b = twin_key(a);
+    rts_t a0 = make_rts(a);
+    rts_t a1 = make_rts(a, 0, 0);
+    rts_t b0 = make_rts(b, 0, 1);
+    rts_t b1 = make_rts(b, 0, 0);
+    rts_t b2;
+    int from;
+    note("model case 4: the oldest RTS of a key passes a count raised by another key");
+    send_rts(a0);
+    send_rts(a1);
+    wait_quiet(400, "case 4: A stored");
+    send_rts(b0);
+    wait_quiet(400, "case 4: B0 rejected");
+    send_rts(b1);
+    wait_quiet(400, "case 4: B1 rejected");
+    expect_blocked(b, 2, "case 4: two rejected");
+    send_rcv(make_rcv(a, 112));
+    send_rcv(make_rcv(a, 112));
+    wait_quiet(400, "case 4: A taken");
+    b0.retry = 1;
+    from = get_log.size();
+    send_rts(b0);
+    wait_quiet(400, "case 4: B0 resent");
+    expect_log(from, '{TYPE_ACCEPT}, '{b0.handle}, "case 4: B0 searched with the count at two");
+    b2 = make_rts(b, 0, 0);
+    send_rts(b2);
+    wait_quiet(400, "case 4: B2 while B1 waits");
+    if (find_beat(TYPE_REJECT, b2.handle) < 0) fail("case 4: B2 without first not rejected");
+    b1.retry = 1;
+    b1.first = 1;
+    send_rts(b1);
+    wait_quiet(400, "case 4: B1 resent");
+    b2.retry = 1;
+    b2.first = 1;
+    send_rts(b2);
+    wait_quiet(400, "case 4: B2 resent with the ways full");
+    send_rcv(make_rcv(b, 112));
+    wait_quiet(400, "case 4: B0 taken");
+    send_rts(b2);
+    wait_quiet(400, "case 4: B2 accepted");
+    expect_blocked(b, 0, "case 4: bucket released");
+    send_rcv(make_rcv(b, 112));
+    send_rcv(make_rcv(b, 112));
+    wait_quiet(400, "case 4: cleanup");
+  endtask
+
+  task automatic model_case_first_after_answer();
+    logic [63:0] a = exact_key();
+    logic [63:0] b = twin_key(a);
+    rts_t a0 = make_rts(a, 0, 1);
+    rts_t a1 = make_rts(a, 0, 0);
+    rcv_t r0 = make_rcv(a, 113);
+    rcv_t r1 = make_rcv(a, 113);
+    note("model case 5: first is set only after GET or ACCEPT");
+    send_rts(make_rts(b));
+    send_rts(make_rts(b, 0, 0));
+    wait_quiet(400, "case 5: B stored");
+    send_rts(a0);
+    send_rts(a1);
+    wait_quiet(400, "case 5: A rejected");
+    if (find_beat(TYPE_REJECT, a0.handle) < 0 || find_beat(TYPE_REJECT, a1.handle) < 0) fail("case 5: A0 and A1 not rejected");
+    expect_blocked(a, 2, "case 5: two rejected");
+    send_rcv(r0);
+    wait_quiet(400, "case 5: receive for A");
+    a0.retry = 1;
+    send_rts(a0);
+    wait_quiet(400, "case 5: A0 resent");
+    expect_pair(a0, r0, "case 5");
+    send_rcv(r1);
+    wait_quiet(400, "case 5: next receive for A");
+    a1.retry = 1;
+    a1.first = 1;
+    send_rts(a1);
+    wait_quiet(400, "case 5: A1 resent");
+    expect_pair(a1, r1, "case 5");
+    expect_blocked(a, 0, "case 5: bucket released");
+    send_rcv(make_rcv(b, 113));
+    send_rcv(make_rcv(b, 113));
+    wait_quiet(400, "case 5: cleanup");
+  endtask
+
+  task automatic model_case_walk_hold();
+    logic [11:0] context_id = wild_context();
+    rts_t b0 = make_rts({context_id, 20'h0000b, 32'($urandom)});
+    rts_t a0 = make_rts({context_id, 20'h0000a, 32'($urandom)});
+    rcv_t w = make_rcv({context_id, 20'h0000a, 32'h0}, 114, 0, 1);
+    note("model case 6: an RTS waits on a walking wildcard");
+    send_rts(b0);
+    wait_quiet(400, "case 6: B0 stored");
+    send_rcv(w);
+    send_rts(a0, cycle + 16);
+    wait_quiet(2000, "case 6: walk");
+    if (find_beat(TYPE_ACCEPT, a0.handle) >= 0) fail("case 6: A0 stored beside the walking wildcard");
+    expect_pair(a0, w, "case 6");
+    send_rcv(make_rcv(b0.key, 114));
+    wait_quiet(400, "case 6: cleanup");
+  endtask
+
+  task automatic model_case_full_table_wildcard();
+    logic [11:0] fill_context = wild_context();
+    logic [63:0] a = exact_key();
+    rts_t a0 = make_rts(a);
+    rts_t a1 = make_rts(a, 0, 0);
+    rcv_t w = make_rcv({a[63:52], a[51:32] ^ 20'h1, 32'h0}, 115, 0, 1);
+    rcv_t r = make_rcv(a, 115);
+    rcv_t fill [$];
+    note("model case 7: a wildcard without a table entry does not hold the receive stream");
+    for (int e = 0; e < cam_size; e++) begin
+      fill.push_back(make_rcv({fill_context, 20'h0000c, 32'h0}, 115, 0, 1));
+      send_rcv(fill[e]);
+    end
+    send_rts(a0);
+    send_rts(a1);
+    wait_quiet(400, "case 7: table full, A stored");
+    send_rcv(w);
+    send_rcv(r);
+    wait_quiet(2000, "case 7: both returned");
+    wait_search_idle("case 7: search");
+    if (!model.return_mode) fail("case 7: model not in return mode");
+    reg_check(ADDR_RETURN, 32'hffff_ffff, {16'd2, w.handle}, "case 7: wildcard and exact receive returned");
+    reg_write(ADDR_RETURN_ACK, 32'h1);
+    send_rcv(r);
+    wait_quiet(400, "case 7: exact receive reposted");
+    expect_pair(a0, r, "case 7");
+    foreach (fill[e]) send_rts(make_rts({fill_context, 20'h0000c, 32'($urandom)}));
+    wait_quiet(400, "case 7: table emptied");
+    send_rcv(w);
+    wait_quiet(2000, "case 7: wildcard reposted");
+    send_rts(make_rts({a[63:52], w.key[51:32], 32'($urandom)}));
+    send_rcv(make_rcv(a, 115));
+    wait_quiet(2000, "case 7: cleanup");
+  endtask
+
+  // End a search while the result path is full
+  task automatic search_end_held();
+    logic [11:0] context_id = wild_context();
+    rts_t b0 = make_rts({context_id, 20'h0000b, 32'($urandom)});
+    rcv_t w = make_rcv({context_id, 20'h0000a, 32'h0}, 118, 0, 1);
+    rts_t held [$];
+    note("search ends while get_tready holds the result path");
+    send_rts(b0);
+    send_rcv(w, cycle + 2);
+    wait_cycles(60);
+    get_ready_pct = 0;
+    for (int k = 0; k < 30; k++) begin
+      held.push_back(make_rts(exact_key()));
+      send_rts(held[k]);
+    end
+    wait_cycles(700);
+    get_ready_pct = 100;
+    wait_search_idle("search end held");
+    foreach (held[k]) send_rcv(make_rcv(held[k].key, 118));
+    send_rts(make_rts({context_id, 20'h0000a, 32'($urandom)}));
+    send_rcv(make_rcv(b0.key, 118));
+    wait_quiet(1000, "search end held: cleanup");
+  endtask
+
+  task automatic model_cases_tables();
+    model_case_reject_order();
+    model_case_retry_behind();
+    model_case_first_passes();
+    model_case_first_after_answer();
+    model_case_walk_hold();
+    model_case_full_table_wildcard();
+    search_end_held();
+    complete_all("model cases");
+  endtask
+
+  // Check the pipeline cases of the models. A receive and an RTS of one key within 8 cycles may be
+  // ordered either way, so each case checks the pairing and that neither is left behind.
+  task automatic expect_pair_free(rts_t s, rcv_t r, int from, string what);
+    int accepts = 0;
+    int gets = 0;
+    for (int k = from; k < get_log.size(); k++) begin
+      get_t g = get_log[k].beat;
+      if (g.rts_handle != s.handle) continue;
+      if (g.kind == TYPE_ACCEPT) accepts++;
+      else if (g.kind == TYPE_GET && g.rcv_handle == r.handle && g.address == s.address && g.initiator == s.initiator && !g.reissue) gets++;
+      else fail($sformatf("%s: beat type %0d for RTS %h", what, g.kind, s.handle));
+    end
+    if (gets != 1 || accepts > 1) fail($sformatf("%s: %0d GET and %0d ACCEPT for RTS %h and receive %h", what, gets, accepts, s.handle, r.handle));
+  endtask
+
+  task automatic expect_empty_key(logic [63:0] key, string what);
+    rts_t probe = make_rts(key);
+    rcv_t taker = make_rcv(key, 116);
+    int from = get_log.size();
+    send_rts(probe, cycle + 12);
+    wait_quiet(400, what);
+    if (get_log.size() - from != 1 || get_log[from].beat.kind != TYPE_ACCEPT) fail($sformatf("%s: a receive of the key was left", what));
+    send_rcv(taker, cycle + 12);
+    wait_quiet(400, what);
+    if (get_log.size() - from != 2 || get_log[from + 1].beat.kind != TYPE_GET || get_log[from + 1].beat.rcv_handle != taker.handle)
+      fail($sformatf("%s: an RTS of the key was left", what));
+  endtask
+
+  task automatic complete_log(int from);
+    for (int k = from; k < get_log.size(); k++)
+      if (get_log[k].beat.kind == TYPE_GET) send_cpl(make_cpl(get_log[k].beat.index, get_log[k].beat.generation, session_number, 0, 1));
+    wait_quiet(400, "complete");
+  endtask
+
+  task automatic model_cases_pipeline();
+    logic [63:0] key;
+    rcv_t r0;
+    rcv_t r1;
+    rts_t a0;
+    rts_t a1;
+    longint base;
+    int from;
+
+    note("model case 8: lookup after an insert that drained during the lookup's M3");
+    key = exact_key();
+    r0 = make_rcv(key, 116);
+    a0 = make_rts(key);
+    from = get_log.size();
+    base = cycle + 6;
+    send_rcv(r0, base);
+    send_rts(a0, base + 2);
+    wait_quiet(400, "case 8");
+    expect_pair_free(a0, r0, from, "case 8");
+    expect_empty_key(key, "case 8: nothing left");
+    complete_log(from);
+
+    note("model case 9: valid bit set in M5 seen by the next decision");
+    key = exact_key();
+    r0 = make_rcv(key, 116);
+    r1 = make_rcv(key, 116);
+    a0 = make_rts(key);
+    a1 = make_rts(key);
+    from = get_log.size();
+    base = cycle + 6;
+    send_rcv(r0, base);
+    send_rcv(r1, base + 1);
+    wait_quiet(400, "case 9: two posted");
+    if (rcv_fire_cycle[r1.handle] - rcv_fire_cycle[r0.handle] != 1) fail("case 9: receives not in consecutive cycles");
+    send_rts(a0);
+    send_rts(a1);
+    wait_quiet(400, "case 9");
+    expect_log(from, '{TYPE_GET, TYPE_GET}, '{a0.handle, a1.handle}, "case 9");
+    if (get_log[from].beat.rcv_handle != r0.handle || get_log[from + 1].beat.rcv_handle != r1.handle) fail("case 9: receives taken out of posting order");
+    expect_empty_key(key, "case 9: nothing left");
+    complete_log(from);
+
+    note("model case 10: insert in M5 seen by the next decision");
+    key = exact_key();
+    r0 = make_rcv(key, 116);
+    a0 = make_rts(key);
+    from = get_log.size();
+    base = cycle + 6;
+    send_rcv(r0, base);
+    send_rts(a0, base + 1);
+    wait_quiet(400, "case 10");
+    expect_pair_free(a0, r0, from, "case 10");
+    expect_empty_key(key, "case 10: nothing left");
+    complete_log(from);
+
+    for (int stall = 0; stall < 2; stall++) begin
+      note(stall ? "model case 12: drain while held in M4 by get_tready" : "model case 11: insert still in the write queue");
+      key = exact_key();
+      r0 = make_rcv(key, 116);
+      a0 = make_rts(key);
+      a1 = make_rts(key, 0, 0);
+      from = get_log.size();
+      base = cycle + 6;
+      send_rcv(r0, base);
+      send_rts(a0, base + 2);
+      send_rts(a1, base + 3);
+      if (stall) begin
+        while (cycle < base + 7) @(posedge core_clk);
+        get_ready_pct = 0;
+        @(posedge core_clk);
+        get_ready_pct = 100;
+      end
+      wait_quiet(400, "case 11");
+      expect_pair_free(a0, r0, from, stall ? "case 12" : "case 11");
+      if (find_beat(TYPE_ACCEPT, a1.handle, from) < 0 || find_get(a1.handle) >= from) fail("case 11: A1 not stored");
+      r1 = make_rcv(key, 116);
+      send_rcv(r1);
+      wait_quiet(400, "case 11: take A1");
+      expect_pair_free(a1, r1, from, "case 11: A1 taken");
+      complete_log(from);
+    end
   endtask
 
   // Same key on both streams at every distance
@@ -1489,6 +2207,7 @@ module waitara_rme_tb;
                        outcome[order][d] == 1 ? "receive posted, RTS took it" : "RTS stored, receive took it"));
       end
     end
+    model_cases_pipeline();
     reg_check(ADDR_CPL_ERROR_COUNT, 32'hffff_ffff, 32'h0, "no dropped completions");
     model_check = 1;
   endtask
@@ -1653,6 +2372,24 @@ module waitara_rme_tb;
     wait_quiet(600, "wrap of the count");
     counter_check(71, "count wraps to one");
 
+    note("error completions wait in C1 while the re-issue queue is full");
+    counter_write(74, 0, 0, 0, 0);
+    counters.delete();
+    for (int k = 0; k < 16; k++) counters.push_back(74);
+    arm_gets(counters, g);
+    get_ready_pct = 0;
+    foreach (g[k]) send_cpl(make_cpl(g[k].index, g[k].generation, model.session, 1, 0));
+    wait_cycles(80);
+    if (cpl_queue.size() == 0 && !cpl_busy) fail("error completions all taken with get_tready low");
+    get_ready_pct = 100;
+    wait_quiet(1000, "re-issues after the stall");
+    foreach (g[k]) begin
+      if (find_get(g[k].rts_handle, 1) < 0) fail($sformatf("no re-issued GET for index %0d", g[k].index));
+      send_cpl(make_cpl(g[k].index, g[k].generation + 2'd1, model.session, 0, 1));
+    end
+    wait_quiet(1000, "re-issued gets completed");
+    counter_check(74, "re-issued gets counted");
+
     note("trigger backpressure");
     counter_write(72, 0, 1, 12, 1);
     counter_write(73, 0, 1, 13, 1);
@@ -1671,6 +2408,7 @@ module waitara_rme_tb;
     logic [31:0] data;
     logic [31:0] value;
     int resp;
+    int lead_list [$] = '{1, 3, -1, -3};
     logic [15:0] unmapped [$] = '{16'h002c, 16'h003c, 16'h0044, 16'h0048, 16'h004c, 16'h005c, 16'h0068, 16'h007c,
                                  16'h00b8, 16'h00bc, 16'h00f8, 16'h00fc, 16'h0140, 16'h0200, 16'h1000, 16'hfffc};
 
@@ -1746,6 +2484,24 @@ module waitara_rme_tb;
     counter_check(3, "COUNTER_COUNT strobe on the low byte");
     reg_write(ADDR_TRIGGER + 16'h0 + 16'h2, 32'h7777_7777);
     reg_check(ADDR_TRIGGER, 32'hffff_ffff, 32'h7777_7777, "write with low address bits set");
+    reg_write(ADDR_COUNTER_SELECT, 32'h0000_0011);
+    reg_write(ADDR_COUNTER_SELECT, 32'hffff_ff22, 4'b1110);
+    reg_check(ADDR_COUNTER_SELECT, 32'h0000_00ff, 32'h0000_0011, "COUNTER_SELECT strobes 1110");
+    reg_write(ADDR_BIST_CONTROL, 32'h1555_0000, 4'b0100);
+    reg_check(ADDR_BIST_CONTROL, 32'h3fff_0002, 32'h0055_0000, "BIST_CONTROL strobe on byte 2");
+    reg_write(ADDR_BIST_CONTROL, 32'h2aaa_0003, 4'b1000);
+    reg_check(ADDR_BIST_CONTROL, 32'h3fff_0002, 32'h2a55_0000, "BIST_CONTROL strobe on byte 3");
+    reg_write(ADDR_BIST_CONTROL, 32'h0);
+    reg_write(ADDR_SESSION, 32'h0000_00ee, 4'b0010);
+    reg_check(ADDR_SESSION, 32'h8000_00ff, {1'b1, 23'h0, session_number}, "SESSION write without byte 0 keeps the number");
+
+    note("write address and data on separate cycles, in both orders");
+    foreach (lead_list[k]) begin
+      logic [31:0] value = $urandom;
+      axi_write(ADDR_TRIGGER + 16'hc, value, 4'hf, resp, lead_list[k]);
+      if (resp != 0) fail($sformatf("write with the address %0d cfg cycles ahead answered %0d", lead_list[k], resp));
+      reg_check(ADDR_TRIGGER + 16'hc, 32'hffff_ffff, value, $sformatf("TRIGGER[3] written with lead %0d", lead_list[k]));
+    end
 
     note("read-only registers keep their values");
     axi_write(ADDR_ID, 32'h0, 4'hf, resp);
@@ -1834,6 +2590,77 @@ module waitara_rme_tb;
     reg_check(ADDR_INJECT, 32'h8000_0000, 32'h8000_0000, "INJECT armed");
   endtask
 
+  // Search past an uncorrectable older entry, which counts as empty and is logged, to a corrected
+  // younger one
+  task automatic ecc_search();
+    logic [11:0] context_id = wild_context();
+    logic [63:0] older = {context_id, 20'h00011, 32'h0000_5a5a};
+    logic [63:0] younger = twin_key(older);
+    rts_t s_older = make_rts(older);
+    rts_t s_younger = make_rts(younger);
+    rcv_t w = make_rcv({context_id, 20'h00000, 32'h0000_5a5a}, 84, 1, 0);
+    logic [31:0] data;
+    note("ECC events of the words read by a wildcard search");
+    inject(4, 1);
+    send_rts(s_older);
+    wait_quiet(400, "older RTS with a double flip in UK0");
+    inject(5, 0);
+    send_rts(s_younger);
+    wait_quiet(400, "younger RTS with a single flip in UK1");
+    send_rcv(w);
+    wait_quiet(2000, "search");
+    expect_pair(s_younger, w, "search past an uncorrectable entry");
+    reg_read(ADDR_ECC_COUNT + 16'(4 * 4), data);
+    if (data[31:16] == 0 || data[15:0] != 0) fail($sformatf("search: ECC_COUNT[4] %h", data));
+    reg_read(ADDR_ECC_ERROR + 16'(4 * 4), data);
+    if (!data[31] || data[7:0] != uk_index(older, 0) || data[15:8] == 0) fail($sformatf("search: ECC_ERROR[4] %h, expected address %h", data, uk_index(older, 0)));
+    reg_read(ADDR_ECC_COUNT + 16'(4 * 5), data);
+    if (data[15:0] == 0 || data[31:16] != 0) fail($sformatf("search: ECC_COUNT[5] %h", data));
+    reg_check(ADDR_ECC_ERROR + 16'(4 * 5), 32'h8000_0000, 32'h0, "search: no uncorrectable word in UK1");
+    check_irq(6'h01, "search: uncorrectable word");
+    for (int m = 4; m < 6; m++) begin
+      reg_write(ADDR_ECC_COUNT + 16'(4 * m), 32'h0);
+      reg_write(ADDR_ECC_ERROR + 16'(4 * m), 32'h0);
+    end
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    send_cpl(make_cpl(get_log[find_get(s_younger.handle)].beat.index, get_log[find_get(s_younger.handle)].beat.generation, model.session, 0, 1));
+    wait_quiet(400, "search: completion");
+  endtask
+
+  // Repost a receive after an uncorrectable descriptor while a wildcard searches. The reposted
+  // receive takes the other RTS of its key, and the search starts over because its best entry may be gone.
+  task automatic ecc_search_repost();
+    logic [63:0] key = exact_key();
+    logic [11:0] context_id = wild_context();
+    rts_t x = make_rts(key);
+    rts_t y = make_rts(key, 0, 0);
+    rts_t z = make_rts({context_id, 20'h00022, 32'h0000_0033});
+    rcv_t r = make_rcv(key, 85);
+    rcv_t w = make_rcv({context_id, 20'h00000, 32'h0000_0033}, 85, 1, 0);
+    logic [31:0] data;
+    note("uncorrectable descriptor while a wildcard searches");
+    send_rts(z);
+    wait_quiet(400, "stored for the search");
+    inject(6, 1);
+    send_rts(x);
+    send_rts(y);
+    wait_quiet(400, "RTS with a bad descriptor");
+    send_rcv(r);
+    send_rcv(w);
+    wait_quiet(3000, "repost during the search");
+    if (find_beat(TYPE_REJECT, x.handle) < 0) fail("no REJECT for the RTS with the bad descriptor");
+    expect_pair(y, r, "reposted receive");
+    expect_pair(z, w, "search after the repost");
+    reg_read(ADDR_ECC_COUNT + 16'(4 * 6), data);
+    if (data[31:16] == 0) fail($sformatf("repost: ECC_COUNT[6] %h", data));
+    reg_check(ADDR_ECC_ERROR + 16'(4 * 6), 32'h8000_00ff, {1'b1, 23'h0, uk_index(key, 0)}, "repost: ECC_ERROR[6]");
+    reg_write(ADDR_ECC_COUNT + 16'(4 * 6), 32'h0);
+    reg_write(ADDR_ECC_ERROR + 16'(4 * 6), 32'h0);
+    check_irq(6'h01, "repost: uncorrectable descriptor");
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    complete_all("repost: completions");
+  endtask
+
   task automatic test_ecc();
     armed_t g [$];
     logic [63:0] key;
@@ -1842,6 +2669,8 @@ module waitara_rme_tb;
 
     open_session();
     setup_triggers();
+    ecc_search_repost();
+    ecc_search();
     for (int pass = 0; pass < 2; pass++) begin
       bit double_flip = pass;
       string flip = double_flip ? "double" : "single";
@@ -2066,6 +2895,55 @@ module waitara_rme_tb;
       end
       note($sformatf("core reset during %s transfers done", is_read ? "read" : "write"));
     end
+
+    note("write address taken before a core reset, data after the sweep");
+    begin
+      logic [31:0] value = 32'h0bad_cafe;
+      fork
+        axi_write(ADDR_TRIGGER + 16'h1c, value, 4'hf, resp, 120);
+        begin
+          wait_cycles(12);
+          core_reset_pulse();
+        end
+      join
+      if (resp != 0 && resp != 2) fail($sformatf("split write across a core reset answered %0d", resp));
+      reg_check(ADDR_TRIGGER + 16'h1c, 32'hffff_ffff, resp == 0 ? value : 32'h0, "split write across a core reset");
+      note($sformatf("split write across a core reset answered %s", resp == 0 ? "OKAY" : "SLVERR"));
+      trigger_shadow[7] = resp == 0 ? value : 32'h0;
+      model.trigger_desc[7] = trigger_shadow[7];
+      open_session();
+    end
+
+    note("read and write taken together, core reset while the second waits");
+    for (int offset = 0; offset < 12; offset++) begin
+      int read_resp;
+      logic [31:0] value = $urandom;
+      reg_read(ADDR_ID, data);
+      fork
+        axi_write(ADDR_TRIGGER + 16'h20, value, 4'hf, resp);
+        axi_read(ADDR_ID, data, read_resp);
+        begin
+          wait_cycles(offset);
+          core_reset_pulse();
+        end
+      join
+      if ((resp != 0 && resp != 2) || (read_resp != 0 && read_resp != 2)) fail($sformatf("accesses cut by a core reset answered %0d and %0d", resp, read_resp));
+      if (read_resp == 0 && data != ID_VALUE) fail($sformatf("read cut by a core reset returned %h", data));
+      wait_core_ready();
+      reg_read(ADDR_TRIGGER + 16'h20, data);
+      if (data != 0 && !(resp == 0 && data == value)) fail($sformatf("TRIGGER[8] reads %h after a write answered %0d", data, resp));
+      trigger_shadow[8] = data;
+      model.trigger_desc[8] = data;
+      open_session();
+    end
+
+    note("core reset with test_mode set, the synchronizers bypassed");
+    test_mode = 1;
+    core_reset_pulse();
+    wait_core_ready();
+    test_mode = 0;
+    open_session();
+    run_traffic(200, 0, 100);
 
     note("access in the first cycle after the release");
     gen_on = 1;
@@ -2325,6 +3203,84 @@ module waitara_rme_tb;
     end
   endtask
 
+  // Acknowledge return mode behind a receive that was taken on rcv but not yet admitted. The results
+  // are held back with get_tready low until M1 stops, so that R3 waits in the ingress across the write.
+  task automatic test_return_ack();
+    logic [11:0] context_id = wild_context();
+    rcv_t fill [$];
+    rcv_t r0;
+    rcv_t r1;
+    rcv_t r2;
+    rcv_t r3;
+    rts_t a0;
+    rts_t a1;
+    rts_t held [$];
+    int resp;
+    longint answered;
+    longint released;
+
+    open_session();
+    note("model case 1: return acknowledge behind a presented receive");
+    for (int e = 0; e < cam_size - 1; e++) begin
+      fill.push_back(make_rcv({context_id, 20'h0000c, 32'($urandom)}, 117, 0, 1));
+      send_rcv(fill[e]);
+    end
+    r0 = make_rcv({context_id, 20'h0000b, 32'h0}, 117, 0, 1);
+    send_rcv(r0);
+    wait_quiet(400, "case 1: R0 posted");
+    send_rts(make_rts({context_id, 20'h0000b, 32'($urandom)}));
+    wait_quiet(400, "case 1: B0 takes R0");
+    r1 = make_rcv({context_id, 20'h0000a, 32'h0}, 117, 0, 1);
+    r2 = make_rcv({context_id, 20'h0000a, 32'h0}, 117, 0, 1);
+    r3 = make_rcv({context_id, 20'h0000a, 32'h0000_0077}, 117);
+    a0 = make_rts({context_id, 20'h0000a, 32'h0000_0066});
+    a1 = make_rts({context_id, 20'h0000a, 32'h0000_0077});
+    send_rcv(r1);
+    wait_quiet(400, "case 1: R1 takes the last entry");
+    send_rcv(r2);
+    wait_quiet(400, "case 1: R2 returned");
+    reg_check(ADDR_RETURN, 32'hffff_ffff, {16'd1, r2.handle}, "case 1: R2 returned");
+
+    // Fill the result path so that M1 admits nothing, then present R3 and A0
+    get_ready_pct = 0;
+    for (int k = 0; k < 40; k++) begin
+      held.push_back(make_rts(exact_key()));
+      send_rts(held[k]);
+    end
+    wait_cycles(100);
+    if (rts_queue.size() == 0) fail("case 1: M1 not held with get_tready low");
+    send_rcv(r3);
+    send_rts(a0);
+    while (!rcv_fire_cycle.exists(r3.handle)) @(posedge core_clk);
+    wait_cycles(4);
+    fork
+      begin
+        axi_write(ADDR_RETURN_ACK, 32'h1, 4'hf, resp);
+        answered = cycle;
+      end
+      begin
+        wait_cycles(80);
+        released = cycle;
+        get_ready_pct = 100;
+      end
+    join
+    if (resp != 0) fail("case 1: RETURN_ACK answered with an error");
+    if (answered < released) note("case 1: RETURN_ACK answered while R3, taken on rcv before the write, still waited in the ingress");
+    wait_quiet(2000, "case 1: held traffic");
+    expect_pair(a0, r1, "case 1: A0");
+    send_rcv(r2);
+    send_rcv(r3);
+    wait_quiet(400, "case 1: R2 and R3 reposted");
+    send_rts(a1);
+    wait_quiet(400, "case 1: A1");
+    expect_pair(a1, r2, "case 1: A1 takes the older repost");
+    if (answered < released) fail("case 1: RETURN_ACK answered before R3 was returned");
+    send_rts(make_rts(r3.key));
+    foreach (fill[e]) send_rts(make_rts({context_id, 20'h0000c, 32'($urandom)}));
+    foreach (held[k]) send_rcv(make_rcv(held[k].key, 117));
+    complete_all("case 1: cleanup");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "basic": test_basic();
@@ -2339,6 +3295,7 @@ module waitara_rme_tb;
       "wrap": test_wrap();
       "workload": test_workload();
       "latency": test_latency();
+      "return_ack": test_return_ack();
       default: fail({"unknown test ", name});
     endcase
     note({"test ", name, " finished"});
