@@ -27,10 +27,10 @@ puts "route: double-spacing rule taken off $cleared_rules clock nets"
 # Reserve routing capacity by layer
 # M2 and M3 carry most pin escapes in the dense logic between the macro rows, and M5 to M7 lose tracks to the straps,
 # which the router already sees as obstructions, so the upper layers keep most of their capacity.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.15
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5-M7 0.10
 
 # Route globally, and stop with the congestion map on overflow
 puts "route: global route"
