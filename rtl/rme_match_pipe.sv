@@ -33,6 +33,7 @@ module rme_match_pipe #(
   input  logic             seq_load_arrival,
   input  logic [39:0]      seq_load_value,
   input  logic             return_ack,
+  output logic             return_ack_pending,
   output logic             return_active,
   output logic [15:0]      return_first_handle,
   output logic [15:0]      return_count,
@@ -336,7 +337,7 @@ module rme_match_pipe #(
 
   assign rcv_wild = rcv_data[88] || rcv_data[89];
   assign rts_request = rts_valid && !rts_blocked && uk_space_ok;
-  assign rcv_request = rcv_valid && !search_active_q && !ack_pending_q && (rcv_wild || pr_space_ok);
+  assign rcv_request = rcv_valid && !search_active_q && (rcv_wild || pr_space_ok);
   assign replay_request = replay_valid_q && !ack_pending_q
                        && (replay_q.wild ? !search_active_q : pr_space_ok);
   assign walk_request = walk_state_q == WALK_DONE;
@@ -956,7 +957,9 @@ module rme_match_pipe #(
 
   assign returned = m4_return || replay_overflow;
   assign returned_count = 2'(m4_return) + 2'(replay_overflow);
-  assign receive_ahead = (m2_q.valid && m2_q.kind != KIND_RTS)
+  // A receive still in the ingress was taken on rcv before the acknowledge, because none may be presented after it
+  assign receive_ahead = rcv_valid
+                      || (m2_q.valid && m2_q.kind != KIND_RTS)
                       || (m3_q.valid && m3_q.kind != KIND_RTS)
                       || (m4_q.valid && m4_q.kind != KIND_RTS);
 
@@ -997,6 +1000,7 @@ module rme_match_pipe #(
   end
 
   assign return_active = return_active_q;
+  assign return_ack_pending = ack_pending_q;
   assign return_first_handle = return_first_handle_q;
   assign return_count = return_count_q;
 

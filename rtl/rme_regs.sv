@@ -31,6 +31,7 @@ module rme_regs #(
   output logic [39:0]          seq_load_value,
   output logic                 return_ack,
   input  logic                 return_active,
+  input  logic                 return_ack_pending,
   input  logic [15:0]          return_first_handle,
   input  logic [15:0]          return_count,
   input  logic                 search_busy,
@@ -138,6 +139,8 @@ module rme_regs #(
   logic mapped;
   logic hit_counter;
   logic write_now;
+  logic ack_write;
+  logic ack_wait;
   logic finish;
   logic [31:0] read_value;
 
@@ -233,12 +236,16 @@ module rme_regs #(
       core_busy <= 1'b0;
       execute <= 1'b0;
       counter_wait <= 1'b0;
+      ack_wait <= 1'b0;
       cnt_req_valid <= 1'b0;
     end
     else begin
       execute <= take;
       if (take) begin
         core_busy <= 1'b1;
+      end
+      if (ack_write) begin
+        ack_wait <= 1'b1;
       end
       if (execute && hit_counter) begin
         counter_wait <= 1'b1;
@@ -250,6 +257,7 @@ module rme_regs #(
       if (finish) begin
         core_busy <= 1'b0;
         counter_wait <= 1'b0;
+        ack_wait <= 1'b0;
       end
     end
   end
@@ -264,7 +272,10 @@ module rme_regs #(
     end
   end
 
-  assign finish = (execute && !hit_counter) || (counter_wait && cnt_rsp_valid);
+  // Answer a RETURN_ACK write only once return mode has ended behind the receives ahead of it
+  assign ack_write = write_now && single_hit[R_RETURN_ACK] && set_bits[0];
+  assign finish = (execute && !hit_counter && !ack_write) || (counter_wait && cnt_rsp_valid)
+               || (ack_wait && !return_ack && !return_ack_pending);
 
   // Answer the cfg side, holding the answer until the cfg edge that samples it
   always_ff @(posedge clk) begin

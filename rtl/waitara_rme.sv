@@ -112,6 +112,7 @@ module waitara_rme #(
   logic [39:0] seq_load_value;
   logic return_ack;
   logic return_active;
+  logic return_ack_pending;
   logic [15:0] return_first_handle;
   logic [15:0] return_count;
   logic search_busy;
@@ -293,6 +294,7 @@ module waitara_rme #(
     .seq_load_value        (seq_load_value),
     .return_ack            (return_ack),
     .return_active         (return_active),
+    .return_ack_pending    (return_ack_pending),
     .return_first_handle   (return_first_handle),
     .return_count          (return_count),
     .search_busy           (search_busy),
@@ -516,6 +518,7 @@ module waitara_rme #(
     .seq_load_value        (seq_load_value),
     .return_ack            (return_ack),
     .return_active         (return_active),
+    .return_ack_pending    (return_ack_pending),
     .return_first_handle   (return_first_handle),
     .return_count          (return_count),
     .search_busy           (search_busy),

@@ -3283,7 +3283,10 @@ module waitara_rme_tb;
 
   task automatic run_test(string name);
     case (name)
-      "basic": test_basic();
+      "basic": begin
+        test_return_ack();
+        test_basic();
+      end
       "tables": test_tables();
       "race": test_race();
       "completions": test_completions();

@@ -32,6 +32,7 @@ module match_smoke_tb;
   logic seq_load_arrival;
   logic [39:0] seq_load_value;
   logic return_ack;
+  logic return_ack_pending;
   logic return_active;
   logic [15:0] return_first_handle;
   logic [15:0] return_count;
@@ -98,6 +99,7 @@ module match_smoke_tb;
     .seq_load_value        (seq_load_value),
     .return_ack            (return_ack),
     .return_active         (return_active),
+    .return_ack_pending    (return_ack_pending),
     .return_first_handle   (return_first_handle),
     .return_count          (return_count),
     .search_busy           (search_busy),

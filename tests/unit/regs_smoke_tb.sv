@@ -191,6 +191,7 @@ module regs_smoke_tb;
     .seq_load_value        (seq_load_value),
     .return_ack            (return_ack),
     .return_active         (return_active),
+    .return_ack_pending    (1'b0),
     .return_first_handle   (return_first_handle),
     .return_count          (return_count),
     .search_busy           (1'b0),
