@@ -760,9 +760,27 @@ the core) and fixed at RTL freeze.
      - 300 x 150 um
      - width sqrt(2 x area), height half of it
 
-The frozen outline is computed by the same formula from the cell area of the first synthesis run, and its figures
-are entered in this table when that run exists. At an average cell of 0.20 um2 the same formula gives 309 x
-154 um. The estimate is sensitive mainly to the flop count.
+The frozen outline is computed by the same formula from the cell and macro area of synthesis, rounded to whole
+rows and sites, with a margin of 8 rows all round.
+
+.. list-table:: Frozen outline (synthesis of run 008, 98,753 cells)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cell area, synthesized
+     - 15,224 um2 (0.15 um2 a cell)
+   * - Core
+     - 336.258 x 168.210 um (56,562 um2), 54.0% utilization
+   * - Die
+     - 340.578 x 172.530 um
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that records this outline on. The flow then takes the outline as fixed
+(``CORE_OUTLINE`` in flow/flow.mk), and the sign-off configuration holds the die and core to it. After freeze, an
+RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -11,8 +11,8 @@ VIEW_MODES := func scan_shift mbist
 # The platform overwrites DONT_USE_CELLS, so the whole list goes on make's command line
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# Fixed outline in um (width height) from RTL freeze on; empty sizes the core from synthesis
-CORE_OUTLINE ?=
+# Core outline in um (width height), fixed at RTL freeze; empty sizes the core from synthesis
+CORE_OUTLINE ?= 336.258 168.210
 export CORE_OUTLINE
 
 .PHONY: synth floorplan place cts route final views picture FORCE

@@ -50,7 +50,7 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $used / $core_area}]
 puts [format "check: utilization %.1f%%, core %.2f x %.2f um" $utilization \
   [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
-if {abs($utilization - 54.0) > 2.0} { fail [format "utilization %.1f%% is not within 2 points of 54%%" $utilization] }
+if {abs($utilization - 54.0) > 1.0} { fail [format "utilization %.1f%% is not within 1 point of 54%%" $utilization] }
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - 2.0) > 0.05} { fail [format "core aspect %.3f is not 2:1 with the long side east-west" $aspect] }
 

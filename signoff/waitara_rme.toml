@@ -66,3 +66,24 @@ reason = "walk_state_q is only ever loaded with the six WALK_* codes, so the def
 module = "rme_counter_unit"
 text = ["else if (take_completion) begin"]
 reason = "the C1 payload flops are clocked only through u_c1_gate, whose enable is take_request || take_completion; with scan_en low no edge arrives when neither holds, so the implicit else never runs"
+
+# outline fixed at RTL freeze (run 008)
+[[goal]]
+figure = "core_width_um"
+min = 336.25
+max = 336.27
+
+[[goal]]
+figure = "core_height_um"
+min = 168.20
+max = 168.22
+
+[[goal]]
+figure = "die_width_um"
+min = 340.57
+max = 340.59
+
+[[goal]]
+figure = "die_height_um"
+min = 172.52
+max = 172.54
