@@ -1100,7 +1100,8 @@ following.
    * - Run
      - Checks
    * - ``basic``
-     - random RTS, receives and completions against the reference model, all outcomes of the match rules
+     - the return acknowledge behind a receive still in the ingress (model case 1), then random RTS, receives and
+       completions against the reference model, all outcomes of the match rules
    * - ``race``
      - an RTS and a receive of one key at every admission distance from 0 to 8 cycles, in both orders
    * - ``tables``
@@ -1131,6 +1132,23 @@ The tests for the review findings are named in doc/design_review.rst. The reset 
 Each reset is applied alone and both together, at the minimum length of 3 cycles of its own clock, from a
 random start state, in mid-traffic, and in each cycle of an AXI4-Lite transfer between the clocks. After each
 reset an access is made in the first cycle in which it can be accepted.
+
+Mutants and coverage meet their bars (26 of 30 and 19 of 20 in control logic, 99.9% of lines and 99.5% of
+branches). What is left:
+
+* The BIST drain counter (``BIST_STATUS.done`` one cycle before the last compare is merged) shows only with a
+  faulty macro, which the bench can't make.
+* ``test_mode`` stuck at 1 in ``u_core_reset_cfg`` releases the slave's view of the core reset two ``cfg_clk``
+  edges early, which the readies' dependence on ``core_ready`` hides at the ports.
+* ``drain_left_q`` during the search drain, and its branch, acts only if the UK queue misses a drain cycle while
+  draining. It is believed unreachable, but no proof was made.
+* ``m4_walk`` stuck at 1 in the UD bank select changes only the UD address of idle cycles.
+* The occupancy load of context bucket 61 is not searched, because a search of every bucket would take 8 s of
+  simulation. Every bucket's skip is checked.
+* The ``RETURN`` count's saturation at 65,535 receives is not reached.
+* When a second receive meets an uncorrectable descriptor while the repost slot is taken, the RTL returns it
+  through return mode, where this page says it is admitted again. The branch is not covered, and the
+  difference is open.
 
 The project's own scripts cover what ``signoff`` does not measure.
 

@@ -3,43 +3,57 @@
 Waitara-RME (`waitara_rme`) is the rendezvous match engine of one port of a 400G HPC NIC. It matches RTS
 headers against the receives that the host has posted, keeps unmatched RTS as unexpected, arms a get for every
 match, and counts get completions against programmed thresholds that fire triggers. It is one flat ASAP7 block
-with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 108,000 standard cells.
+with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99,000 standard cells.
 
-![Placed layout, run 007](runs/img/placement_007.png)
+![Clock tree database, run 009](runs/img/cts_009.png)
 
-The design is **not signed off**. The RTL, the testbench and the flow through placement and a first clock
-tree exist; routing to GDS and the whole sign-off run have not been made yet. The figures below come from
-the runs named in the table, on the commits named there.
+The design is **not signed off**. The RTL is frozen (see below), the testbench passes with its mutant and
+coverage bars, and the flow has built placement and clock trees on the frozen outline. Routing to GDS and the
+whole sign-off run are in progress and are not recorded here yet. The figures below come from the runs and
+commits named in the table.
+
+## RTL freeze
+
+The RTL is frozen from commit 7e0538e on, with the outline of run 008: core 336.258 x 168.210 um and die
+340.578 x 172.530 um, for 54.0% starting utilization. `CORE_OUTLINE` in flow/flow.mk fixes it for the flow, and
+the sign-off configuration holds die and core to it. After freeze, an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message. The last change before freeze (commit af49513) made the
+RETURN_ACK write response wait for receives still in the ingress, which the return_ack test had shown.
 
 ## Targets
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Match operations per cycle, sustained | 100% | 100% (`FIGURE match_ops_pct`) | bench `+test=workload`, commit 2f97742 |
-| Completions per cycle, sustained | 100% | 100% (`FIGURE cpl_ops_pct`) | bench `+test=workload`, as above |
-| RTS in to get request out, uncontended | at most 10 cycles | 8 cycles | bench `+test=latency`, commit 2f97742 |
-| Setup, every mode, with OCV | 0 ps | placed, func at SS, ideal clocks: -183.9 ps at three AXI4-Lite ready outputs, -47.1 ps inside core_clk | run 007 (commit 2f97742) |
-| Hold, every mode | 0 ps | not closed: -63 ps after the first tree | run 002 (commit 2bf886c with work) |
-| SLVT share | at most 35% | 13.7% of synthesized cells | run 000 (commit 3564c5e) |
-| Starting utilization | 54% | 54.0% (core 340.0 x 170.1 um) | run 000 |
+| Match operations per cycle, sustained | 100% | 100% (`FIGURE match_ops_pct`) | bench `+test=workload`, commit af49513 |
+| Completions per cycle, sustained | 100% | 100% (`FIGURE cpl_ops_pct`) | bench `+test=workload`, commit af49513 |
+| RTS in to get request out, uncontended | at most 10 cycles | 8 cycles | bench `+test=latency`, commit af49513 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff mutants, commit af49513 |
+| Coverage, lines and branches | 90% each | 99.9% and 99.5% | signoff coverage, commit af49513 |
+| Setup, every mode, with OCV | 0 ps | func at SS: -100.9 ps placed (ideal clocks, no timing repair); -19.1 ps after the tree and repair | runs 008 (ae628bd), 009 (959a40e) |
+| Hold, every mode | 0 ps | -79.1 ps after the tree and repair | run 009 |
+| Clock skew, each tree, SS | at most 50 ps | core_clk 139.3 ps | run 009, `make clock-tree` |
+| Insertion delay, SS | at most 400 ps | core_clk 503.2 ps, cfg_clk 448.8 ps | run 009, `make clock-tree` |
+| SLVT share | at most 35% | 7.6% on the placed netlist of run 007 | `make slvt-share` |
+| Starting utilization | 54% | 54.0% (core 336.258 x 168.210 um) | run 008 |
 | Static IR drop at 1.25 x virus power | 3% per rail | 2.43% VDD, 2.33% VSS (estimate on the placement) | runs/ir_floorplan.rst (commit 1cebe6a) |
-| Cells | about 52,000 planned | 107,968 after synthesis | run 000 |
+| Cells | 104,000 ceiling, about 52,000 planned | 98,753 after synthesis | run 008 |
 
 The IR figure is an estimate: the SRAMs have a typical-only model, the activity is a default rate and not the
 workload's, and no clock tree was in. Timing figures that involve the SRAMs rest on their typical-only Liberty
-views with a 10% derate.
+views with a 10% derate, and those before routing rest on placement parasitics.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/specification.rst, doc/interface.rst), the plan review table
-(doc/design_review.rst), the Murphi protocol models (`make model`), the full RTL, the testbench with its twelve
-runs passing on the RTL, the constraints for func, scan_shift and mbist, and the flow through placement with
-the floorplan check and `signoff run --early` passing.
+(doc/design_review.rst), the Murphi protocol models (`make model`), the full RTL, frozen, the testbench with
+every model counterexample replayed and its twelve runs passing, mutants and coverage above their bars, the
+constraints for func, scan_shift and mbist, the flow through placement and clock trees with the floorplan check
+and `signoff run --early` passing, and the project's own checks (`make own-checks`, `make reset-x`).
 
-Open, each listed in signoff/pending with its figure: placed setup slack at the AXI4-Lite ready outputs
-(-183.9 ps, run 007), the clock tree's skew between gated and ungated sinks and hold, routing and GDS, the
-whole sign-off run, mutants (21 of 30 caught, 85% needed) and coverage, the cell count against the plan, and
-the scan shift simulation. The figures in this file come from commit 2f97742 and the runs named in the table.
+Open, each listed in signoff/pending with its figure: setup and hold, the clock tree's skew and insertion
+delay, routing and GDS, and the whole sign-off run with every check that needs the final database. The mutants
+left standing, the uncovered branches and one difference between the RTL and the specification (a second
+receive meeting an uncorrectable descriptor) are named in doc/specification.rst's verification plan.
 
 ## Building and testing
 
@@ -47,10 +61,10 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs `signoff run signoff/waitara_rme.toml --only lock,design,bench,mutants`, the unit tests
-(`make unit`), the flow through global and detailed placement (`make place`), the floorplan and scan check
-(`make check-floorplan`) and `signoff run --early` on the placed database, and closes with a line
-`N passed, N failed`.
+It runs `signoff run signoff/waitara_rme.toml --only lock,design,bench,coverage,mutants` in the background
+beside the unit tests (`make unit`), the flow through global and detailed placement (`make place`), the
+floorplan and scan check (`make check-floorplan`) and `signoff run --early` on the placed database, and closes
+with a line `N passed, N failed`.
 
 Other targets:
 
@@ -62,6 +76,8 @@ Other targets:
 | `make reset-x` | four-state reset simulation in Icarus (about 45 minutes) |
 | `make synth floorplan place cts route final views` | the flow stages, each rebuilt when its inputs' content changes |
 | `make ir-estimate` | static IR estimate on the placed database with the bump sources |
+| `make own-checks` | scan shift simulation, SLVT share, utilization and clock tree targets on the final database |
+| `make signoff` | every stage to GDS and the views, then the whole sign-off run and the project's own checks |
 
 Build results go to `build/`. Don't use `make -n`: some recipes run sub-makes, which make then executes.
 
