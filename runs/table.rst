@@ -18,4 +18,5 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 007    2f97742            Placement, ideal clocks             -183.9   -6.6     n/a       n/a       n/a        31,286
 008    ae628bd            Placement, ideal clocks             -100.9   -20.9    n/a       n/a       n/a        30,974
 009    959a40e            CTS with repair (cts.odb)           -19.1    -0.7     -79.1     n/a       n/a        33,865
+010    7e0538e            Placement, ideal clocks (CI)        -12.6    -0.1     n/a       n/a       n/a        30,890
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

@@ -29,7 +29,7 @@ RETURN_ACK write response wait for receives still in the ingress, which the retu
 | RTS in to get request out, uncontended | at most 10 cycles | 8 cycles | bench `+test=latency`, commit af49513 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff mutants, commit af49513 |
 | Coverage, lines and branches | 90% each | 99.9% and 99.5% | signoff coverage, commit af49513 |
-| Setup, every mode, with OCV | 0 ps | func at SS: -100.9 ps placed (ideal clocks, no timing repair); -19.1 ps after the tree and repair | runs 008 (ae628bd), 009 (959a40e) |
+| Setup, every mode, with OCV | 0 ps | func at SS, flow constraints: -12.6 ps placed on the frozen RTL (ideal clocks, scan_en free); -19.1 ps after the tree and repair on run 008's netlist | runs 010 (7e0538e), 009 (959a40e) |
 | Hold, every mode | 0 ps | -79.1 ps after the tree and repair | run 009 |
 | Clock skew, each tree, SS | at most 50 ps | core_clk 139.3 ps | run 009, `make clock-tree` |
 | Insertion delay, SS | at most 400 ps | core_clk 503.2 ps, cfg_clk 448.8 ps | run 009, `make clock-tree` |
