@@ -19,4 +19,5 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 008    ae628bd            Placement, ideal clocks             -100.9   -20.9    n/a       n/a       n/a        30,974
 009    959a40e            CTS with repair (cts.odb)           -19.1    -0.7     -79.1     n/a       n/a        33,865
 010    7e0538e            Placement, ideal clocks (CI)        -12.6    -0.1     n/a       n/a       n/a        30,890
+011    7e0538e            CTS with repair (cts.odb)           -2.3     -0.003   -59.1     n/a       n/a        33,766
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========
