@@ -49,6 +49,7 @@ rm -f build/ci/*.status
 background signoff-function signoff run signoff/waitara_rme.toml --only lock,design,bench,coverage,mutants -j 8 \
     --out build/ci/signoff
 step unit make -s unit
+step reset-x make -s reset-x
 
 # flow through global placement, with the floorplan and early checks
 step place make -s place

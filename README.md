@@ -5,7 +5,7 @@ headers against the receives that the host has posted, keeps unmatched RTS as un
 match, and counts get completions against programmed thresholds that fire triggers. It is one flat ASAP7 block
 with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99,000 standard cells.
 
-![Clock tree database, run 009](runs/img/cts_009.png)
+![Clock tree database, run 011](runs/img/cts_011.png)
 
 The design is **not signed off**. The RTL is frozen (see below), the testbench passes with its mutant and
 coverage bars, and the flow has built placement and clock trees on the frozen outline. Routing to GDS and the
@@ -29,20 +29,22 @@ RETURN_ACK write response wait for receives still in the ingress, which the retu
 | RTS in to get request out, uncontended | at most 10 cycles | 8 cycles | bench `+test=latency`, commit af49513 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff mutants, commit af49513 |
 | Coverage, lines and branches | 90% each | 99.9% and 99.5% | signoff coverage, commit af49513 |
-| Setup, every mode, with OCV | 0 ps | func at SS, flow constraints: -12.6 ps placed on the frozen RTL (ideal clocks, scan_en free); -19.1 ps after the tree and repair on run 008's netlist | runs 010 (7e0538e), 009 (959a40e) |
-| Hold, every mode | 0 ps | -79.1 ps after the tree and repair | run 009 |
-| Clock skew, each tree, SS | at most 50 ps | core_clk 139.3 ps | run 009, `make clock-tree` |
-| Insertion delay, SS | at most 400 ps | core_clk 503.2 ps, cfg_clk 448.8 ps | run 009, `make clock-tree` |
-| SLVT share | at most 35% | 7.6% on the placed netlist of run 007 | `make slvt-share` |
-| Starting utilization | 54% | 54.0% (core 336.258 x 168.210 um) | run 008 |
+| Setup, every mode, with OCV | 0 ps | func at SS, flow constraints: -12.6 ps placed (ideal clocks, scan_en free); -2.3 ps after the tree and repair | runs 010, 011 (7e0538e) |
+| Hold, every mode | 0 ps | -59.1 ps after the tree and repair, 10,502 hold buffers | run 011 (7e0538e) |
+| Clock skew, each tree, SS | at most 50 ps | core_clk 147.1 ps, cfg_clk 22.4 ps | run 011, `make clock-tree` |
+| Insertion delay, SS | at most 400 ps | core_clk 489.9 ps, cfg_clk 450.4 ps | run 011, `make clock-tree` |
+| SLVT share | at most 35% | 9.05% after the tree | run 011, `make slvt-share` |
+| Starting utilization | 54% | 53.99% (core 336.258 x 168.210 um) | run 010, `make utilization` |
 | Static IR drop at 1.25 x virus power | 3% per rail | 2.43% VDD, 2.33% VSS (estimate on the placement) | runs/ir_floorplan.rst (commit 1cebe6a) |
-| Cells | 104,000 ceiling, about 52,000 planned | 98,753 after synthesis | run 008 |
+| Cells | 104,000 ceiling, about 52,000 planned | 98,458 after synthesis | run 010 |
 
 The IR figure is an estimate: the SRAMs have a typical-only model, the activity is a default rate and not the
 workload's, and no clock tree was in. Timing figures that involve the SRAMs rest on their typical-only Liberty
 views with a 10% derate, and those before routing rest on placement parasitics.
 
 ## What is closed and what is open
+
+The scan shift simulation (`make scan-sim`) shifts all 32 chains of the netlist after the tree of run 011.
 
 Closed: the specification (doc/specification.rst, doc/interface.rst), the plan review table
 (doc/design_review.rst), the Murphi protocol models (`make model`), the full RTL, frozen, the testbench with
@@ -62,9 +64,10 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs `signoff run signoff/waitara_rme.toml --only lock,design,bench,coverage,mutants` in the background
-beside the unit tests (`make unit`), the flow through global and detailed placement (`make place`), the
-floorplan and scan check (`make check-floorplan`) and `signoff run --early` on the placed database, and closes
-with a line `N passed, N failed`.
+beside the unit tests (`make unit`), the four-state reset simulation (`make reset-x`), the flow through global and
+detailed placement (`make place`), the floorplan and scan check (`make check-floorplan`) and `signoff run
+--early` on the placed database, and closes with a line `N passed, N failed`. It took 24.7 minutes on commit
+7e0538e, beside a routing run.
 
 Other targets:
 
@@ -73,7 +76,7 @@ Other targets:
 | `make bench` | the testbench runs on the RTL, through signoff |
 | `make unit` | unit tests of the shared RTL units |
 | `make model` | the Murphi models of the match rules and the match pipeline (about 3 minutes) |
-| `make reset-x` | four-state reset simulation in Icarus (about 45 minutes) |
+| `make reset-x` | four-state reset simulation in Icarus (18 s on commit 70deb17) |
 | `make synth floorplan place cts route final views` | the flow stages, each rebuilt when its inputs' content changes |
 | `make ir-estimate` | static IR estimate on the placed database with the bump sources |
 | `make own-checks` | scan shift simulation, SLVT share, utilization and clock tree targets on the final database |
