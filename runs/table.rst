@@ -20,4 +20,6 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 009    959a40e            CTS with repair (cts.odb)           -19.1    -0.7     -79.1     n/a       n/a        33,865
 010    7e0538e            Placement, ideal clocks (CI)        -12.6    -0.1     n/a       n/a       n/a        30,890
 011    7e0538e            CTS with repair (cts.odb)           -2.3     -0.003   -59.1     n/a       n/a        33,766
+012    7e0538e            Probe on 011, no gate subtrees      7.8      n/a      -57.1     n/a       n/a        n/a
+013    18808e8            Global route of run 009             -140.1   -93.3    -133.1    0         n/a        n/a
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========
