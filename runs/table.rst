@@ -22,4 +22,5 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 011    7e0538e            CTS with repair (cts.odb)           -2.3     -0.003   -59.1     n/a       n/a        33,766
 012    7e0538e            Probe on 011, no gate subtrees      7.8      n/a      -57.1     n/a       n/a        n/a
 013    18808e8            Global route of run 009             -140.1   -93.3    -133.1    0         n/a        n/a
+014    53beff5            CTS without subtrees, crashed       -171.5   -53.6    -73.3     n/a       n/a        n/a
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========
