@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
     if {[$iterm isInputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
   }
   set groups [expr {([llength $loads] + $gate_limit - 1) / $gate_limit}]
-  set size [expr {[llength $loads] <= 8 ? 2 : [llength $loads] <= 16 ? 3 : 4}]
+  set size [expr {[llength $loads] <= 8 ? 2 : 3}]
   $inst swapMaster [$db findMaster ICGx${size}_ASAP7_75t_L]
   if {$groups < 2} continue
 
@@ -111,48 +111,6 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -no_insertion_delay
 report_cts
-
-# Connect each gate's registers straight to its output, without the subtree that the tree builder adds below it
-# A clone of at most 24 registers drives them within the slew limit, and the subtrees added about 6,650 buffers and
-# clock nets to the crowded get arm (probe 012).
-set subtree_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set gated_net [[$inst findITerm GCLK] getNet]
-  set pending [list $gated_net]
-  set sinks {}
-  set buffers {}
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[string match clkbuf_* [$load getName]]} {
-        lappend buffers $load
-        set output [$load findITerm Y]
-        if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-      } elseif {$net ne $gated_net} {
-        lappend sinks $iterm
-      }
-    }
-  }
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $gated_net
-  }
-  set subtree_nets {}
-  foreach buffer $buffers {
-    set net [[$buffer findITerm Y] getNet]
-    if {$net ne "NULL"} { lappend subtree_nets $net }
-    odb::dbInst_destroy $buffer
-    incr subtree_buffers
-  }
-  foreach net $subtree_nets {
-    if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
-  }
-}
-puts "cts: $subtree_buffers buffers below the clock gates taken out"
 
 # Collect the leaf nets of an ungated tree below a clock source net
 proc register_leaf_nets {source_net} {
