@@ -24,7 +24,16 @@ where the larger gates kept ICGx3; which gates they are was not looked at.
 
 The crash comes from the repair reading a net that the script had destroyed behind the timer's back, or a
 port-level term of one, most likely the empty nets left between removed buffers. The change was reverted, so
-the flow is that of run 011 again. The next attempt should remove the buffers with the resizer's own
-``remove_buffers`` on the listed instances, or build the gated nets without trees in the first place.
+the flow is that of run 011 again. A scratch session on run 011's database then tried the resizer's own
+``remove_buffers`` with the 6,651 names listed, which removed 25,728 buffers, the trunk as well, and left
+162,247 slew violations:
+
+::
+
+   exp: 6651 subtree buffers
+   [INFO RSZ-0026] Removed 25728 buffers.
+
+The next attempt should therefore build the gated nets without trees in the first place, or destroy the buffers
+before the timer is first built on the database (in a session of its own that writes the database).
 
 Not checked: anything after the tree.
