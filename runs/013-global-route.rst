@@ -52,8 +52,9 @@ with no overflow:
 
 On global-route parasitics setup is 121 ps worse than after the tree and hold 54 ps worse. The repair that
 follows found 508 slew and 51 capacitance violations (1,378 buffers), left setup unrepaired on 3,500 endpoints
-after its tenth, and began hold repair on 6,274 endpoints, which had not ended after 40 minutes when this
-record was written. Detailed routing, fill and the GDS of this run are not recorded here.
+after its tenth, and began hold repair on 6,274 endpoints. That repair had not ended after 85 minutes, and the run was
+stopped, so detailed routing, fill and the GDS were not reached. Hold repair on global-route parasitics has to
+come down from that, with margin for it at the tree, before a routing run fits in a session.
 
 The lower reserve leaves the detailed router less slack in the crowded corner. Probe 012 shows that about 6,650
 of the clock nets need not exist, which is the better cure.

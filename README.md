@@ -8,9 +8,10 @@ with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99
 ![Clock tree database, run 011](runs/img/cts_011.png)
 
 The design is **not signed off**. The RTL is frozen (see below), the testbench passes with its mutant and
-coverage bars, and the flow has built placement and clock trees on the frozen outline. Routing to GDS and the
-whole sign-off run are in progress and are not recorded here yet. The figures below come from the runs and
-commits named in the table.
+coverage bars, and the flow has built placement and clock trees on the frozen outline. Global routing of a clock
+tree database converged with no overflow (run 013), but no run has reached detailed routing, so there is no GDS,
+no set of hand-off views and no whole sign-off run yet. The figures below come from the runs and commits named in
+the table, and this file's text from commit 659a927 and later.
 
 ## RTL freeze
 
