@@ -67,8 +67,8 @@ The test command, which `.ci/run` calls, is:
 It runs `signoff run signoff/waitara_rme.toml --only lock,design,bench,coverage,mutants` in the background
 beside the unit tests (`make unit`), the four-state reset simulation (`make reset-x`), the flow through global and
 detailed placement (`make place`), the floorplan and scan check (`make check-floorplan`) and `signoff run
---early` on the placed database, and closes with a line `N passed, N failed`. It took 24.7 minutes on commit
-7e0538e, beside a routing run.
+--early` on the placed database, and closes with a line `N passed, N failed`. It passed (6 passed, 0
+failed) in 21.4 minutes on commit 659a927, from an empty build folder with an empty HOME.
 
 Other targets:
 
