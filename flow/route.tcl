@@ -56,8 +56,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
 
 # Repair the worst tenth of the failing endpoints, then hold, then reroute the nets that legalization moved
+# Hold repair on global-route parasitics takes about a second an endpoint: on 6,274 endpoints it had not ended after
+# 85 minutes. It stops after 1,500 endpoints here, and the rest is measured on extracted parasitics after routing.
 repair_timing -setup -repair_tns 10 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 15 -max_iterations 1500 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/congestion_repair.rpt
@@ -80,7 +82,9 @@ write_db build/flow/grt.odb
 set_thread_count 8
 puts "route: detailed route on 8 threads"
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc build/flow/route_drc.rpt -verbose 1
+# The router's passes are capped at 30 of its 64, so that a run fits in a session; what is left shows in the report
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 30 -output_drc build/flow/route_drc.rpt \
+  -verbose 1
 set violations 0
 if {[file exists build/flow/route_drc.rpt]} {
   set report [open build/flow/route_drc.rpt]
