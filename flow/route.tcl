@@ -55,11 +55,10 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
 
-# Repair the worst tenth of the failing endpoints, then hold, then reroute the nets that legalization moved
-# Hold repair on global-route parasitics takes about a second an endpoint: on 6,274 endpoints it had not ended after
-# 85 minutes. It stops after 1,500 endpoints here, and the rest is measured on extracted parasitics after routing.
+# Repair the worst tenth of the failing endpoints, then reroute the nets that legalization moved
+# Hold is left to the ECO stage on extracted parasitics. On global-route parasitics its repair took about a second an
+# endpoint, ignored -max_iterations, and after 55 minutes and 2,700 endpoints had stopped gaining.
 repair_timing -setup -repair_tns 10 -verbose
-repair_timing -hold -hold_margin 15 -max_iterations 1500 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/congestion_repair.rpt
