@@ -23,4 +23,5 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 012    7e0538e            Probe on 011, no gate subtrees      7.8      n/a      -57.1     n/a       n/a        n/a
 013    18808e8            Global route of run 009             -140.1   -93.3    -133.1    0         n/a        n/a
 014    53beff5            CTS without subtrees, crashed       -171.5   -53.6    -73.3     n/a       n/a        n/a
+015    360128b            Global route, stopped in hold fix   -35.2    -10.5    -47.6     0         n/a        n/a
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========
