@@ -15,11 +15,12 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 CORE_OUTLINE ?= 336.258 168.210
 export CORE_OUTLINE
 
-.PHONY: synth floorplan place cts route final views picture FORCE
+.PHONY: synth floorplan place cts grt route final views picture FORCE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/placed.odb
 cts: $(FLOW_BUILD)/cts.odb
+grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/routed.odb
 final: $(FLOW_BUILD)/final/waitara_rme.gds
 views: $(VIEWS_BUILD)/waitara_rme.lef
@@ -75,8 +76,16 @@ $(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/placed.odb flow/setup.tcl flow/cts.tcl flow
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.key
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/cts.log flow/cts.tcl
 
-# Global and detailed routing
-$(FLOW_BUILD)/route.key: $(FLOW_BUILD)/cts.odb flow/setup.tcl flow/route.tcl flow/flow.sdc \
+# Global routing and repair
+$(FLOW_BUILD)/grt.key: $(FLOW_BUILD)/cts.odb flow/setup.tcl flow/grt.tcl flow/flow.sdc \
+    constraints/waitara_rme_func.sdc FORCE
+	$(call content_key)
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.key
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/grt.log flow/grt.tcl
+
+# Detailed routing
+$(FLOW_BUILD)/route.key: $(FLOW_BUILD)/grt.odb flow/setup.tcl flow/route.tcl flow/flow.sdc \
     constraints/waitara_rme_func.sdc FORCE
 	$(call content_key)
 

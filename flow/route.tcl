@@ -1,89 +1,18 @@
-# Waitara-RME routing
+# Waitara-RME detailed routing
 
 source flow/setup.tcl
-read_db build/flow/cts.odb
+read_db build/flow/grt.odb
 set ::clock_tree_built 1
 read_sdc flow/flow.sdc
 set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-
-# Keep signals and clocks on M2 to M7, because M8 and M9 carry the top's grid and M1 holds the cell pins
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# Keep the double-spacing rule only on the upper levels of the two trunks
-# The tree builder gives it to all 10,000 clock nets, and the global router then spent its congestion iterations
-# taking it off one net at a time.
-set cleared_rules 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} continue
-  if {[regexp {^clknet_[0-5]_[0-9_]+_(core|cfg)_clk$} [$net getName]]} continue
-  $net setNonDefaultRule NULL
-  incr cleared_rules
-}
-puts "route: double-spacing rule taken off $cleared_rules clock nets"
-
-# Reserve routing capacity by layer
-# M2 and M3 carry most pin escapes, and M5 to M7 lose tracks to the straps, which the router already sees as
-# obstructions. With 10,000 clock nets after the gate clones, a reserve of 0.45 on M2 and 0.35 on M3 left the get
-# arm's corner overflowing through eighteen iterations, while these values converged.
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5-M7 0.10
-
-# Route globally, and stop with the congestion map on overflow
-puts "route: global route"
-if {[catch {global_route -congestion_iterations 30 -congestion_report_file build/flow/congestion.rpt -verbose} message]} {
-  write_db build/flow/grt_failed.odb
-  error "route: global route overflows, see build/flow/congestion.rpt: $message"
-}
-
-# Report timing on global-route parasitics
-estimate_parasitics -global_routing
-puts "route: before repair"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-
-# Repair with global-route parasitics, with test_mode and the BIST select free for slew, because repair_design
-# skips nets that the functional case analysis holds constant
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_pins u_mbist/u_select_buf/Y]
-repair_design
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
-
-# Repair the worst tenth of the failing endpoints, then reroute the nets that legalization moved
-# Hold is left to the ECO stage on extracted parasitics. On global-route parasitics its repair took about a second an
-# endpoint, ignored -max_iterations, and after 55 minutes and 2,700 endpoints had stopped gaining.
-repair_timing -setup -repair_tns 10 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/congestion_repair.rpt
-check_placement -verbose
-
-estimate_parasitics -global_routing
-puts "route: after repair"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-puts "route: max slew violations [sta::max_slew_violation_count], max capacitance violations\
-  [sta::max_capacitance_violation_count]"
-report_design_area
-
-# Check antennas; the ASAP7 technology LEF has no antenna rules and the kit has no diode cell
-check_antennas -report_file build/flow/antennas.rpt
-write_db build/flow/grt.odb
 
 # Route in detail on eight threads, a fixed count so that runs repeat exactly
 set_thread_count 8
 puts "route: detailed route on 8 threads"
 
 # The router's passes are capped at 30 of its 64, so that a run fits in a session; what is left shows in the report
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 30 -output_drc build/flow/route_drc.rpt \
-  -verbose 1
+detailed_route -droute_end_iter 30 -output_drc build/flow/route_drc.rpt -verbose 1
 set violations 0
 if {[file exists build/flow/route_drc.rpt]} {
   set report [open build/flow/route_drc.rpt]
