@@ -24,4 +24,5 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 013    18808e8            Global route of run 009             -140.1   -93.3    -133.1    0         n/a        n/a
 014    53beff5            CTS without subtrees, crashed       -171.5   -53.6    -73.3     n/a       n/a        n/a
 015    360128b            Global route, stopped in hold fix   -35.2    -10.5    -47.6     0         n/a        n/a
+016    9d81bed + work     CTS probe, scan order by gate       -9.2     n/a      -26.6     n/a       n/a        33,784
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========
