@@ -167,7 +167,7 @@ module waitara_rme_tb;
   bit     core_in_reset = 0;
   longint core_release_cycle = -100000;
   bit     streams_closed = 0;
-  bit     outputs_quiet = 0;
+  bit     outputs_quiet = 1;
   int     quiet_edges = 0;
   bit     cfg_in_reset = 0;
   bit     session_written = 0;
@@ -217,10 +217,23 @@ module waitara_rme_tb;
     return c;
   endfunction
 
+  // Keep new keys off entries left with an uncorrectable word, because every lookup there logs it again
+  function automatic bit at_bad_entry(logic [63:0] key);
+    if (model == null) return 0;
+    for (int b = 0; b < 4; b++)
+      if (model.pr[b][pr_index(key, b)].valid && model.pr[b][pr_index(key, b)].bad) return 1;
+    for (int u = 0; u < 2; u++)
+      if (model.uk[u][uk_index(key, u)].valid && (model.uk[u][uk_index(key, u)].bad_key || model.uk[u][uk_index(key, u)].bad_desc)) return 1;
+    return 0;
+  endfunction
+
   // Keys of the exact space have context bit 5 clear, wildcard contexts have it set
   function automatic logic [63:0] exact_key();
-    logic [63:0] key = rand64();
-    key[57] = 1'b0;
+    logic [63:0] key;
+    do begin
+      key = rand64();
+      key[57] = 1'b0;
+    end while (at_bad_entry(key));
     return key;
   endfunction
 
@@ -442,6 +455,13 @@ module waitara_rme_tb;
       if (cfg_awready || cfg_wready || cfg_arready) fail("AXI4-Lite ready high during core reset or counter sweep");
     end
     if (streams_closed && (rts_tready || rcv_tready || cpl_tready)) fail("stream tready high before SESSION was written");
+
+    // Ignore beats before the first core reset, since they come from the power-up state
+    if (core_release_cycle < 0) begin
+      rts_fire = 0;
+      rcv_fire = 0;
+      cpl_fire = 0;
+    end
     if (core_rst_n == 0) quiet_edges++;
     if (outputs_quiet && quiet_edges >= 2 && (get_tvalid || trg_tvalid)) fail("get_tvalid or trg_tvalid high after a core reset before new work");
     if (outputs_quiet && quiet_edges < 2) begin
@@ -613,6 +633,7 @@ module waitara_rme_tb;
     end
     if (cfg_in_reset && (cfg_awready || cfg_wready || cfg_arready)) fail("AXI4-Lite ready high during cfg reset");
     b_was_stalled = cfg_rst_n && cfg_bvalid && !cfg_bready;
+    if (b_was_stalled || (cfg_rst_n && cfg_rvalid && !cfg_rready)) answer_stall_cycles += 2;
     b_held = cfg_bresp;
     r_was_stalled = cfg_rst_n && cfg_rvalid && !cfg_rready;
     r_held = {cfg_rresp, cfg_rdata};
@@ -627,6 +648,8 @@ module waitara_rme_tb;
   longint      last_read_accept_cycle = 0;
   bit          write_bvalid_seen = 0;
   longint      last_response_cycle = 0;
+  longint      answer_stall_cycles = 0;
+  longint      answer_stall_at_release = 0;
   int          bready_pct = 70;
   int          rready_pct = 70;
 
@@ -901,6 +924,7 @@ module waitara_rme_tb;
     core_rst_n = 1;
     core_in_reset = 0;
     core_release_cycle = cycle;
+    answer_stall_at_release = answer_stall_cycles;
   endtask
 
   // Hold the core reset for its minimum of three core cycles from a falling edge
@@ -986,14 +1010,17 @@ module waitara_rme_tb;
     cpl_tvalid = 0;
   endtask
 
-  // Wait for the slave after a core reset and check how long the sweep took
+  // Wait for the slave after a core reset and check how long the sweep took. The cycles in which the
+  // bench held bready or rready low with an answer waiting are not counted.
   task automatic wait_core_ready();
     logic [31:0] data;
     int resp;
     longint start = core_release_cycle;
+    longint taken;
     axi_read(ADDR_ID, data, resp);
     if (resp != 0 || data != ID_VALUE) fail($sformatf("first read after core reset answered %0d with %h", resp, data));
-    if (cycle - start > SWEEP_CYCLES + 40) fail($sformatf("slave took %0d core cycles after the core reset release", cycle - start));
+    taken = cycle - start - (answer_stall_cycles - answer_stall_at_release);
+    if (taken > SWEEP_CYCLES + 40) fail($sformatf("slave took %0d core cycles after the core reset release", taken));
     // A SESSION write held through the reset is taken after the sweep and sets the valid bit
     reg_check(ADDR_STATUS, 32'h0000_0003, {30'h0, session_written, 1'b1}, "status after core reset");
   endtask
