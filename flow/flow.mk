@@ -15,13 +15,14 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 CORE_OUTLINE ?= 336.258 168.210
 export CORE_OUTLINE
 
-.PHONY: synth floorplan place cts grt route final views picture FORCE
+.PHONY: synth floorplan place cts grt route eco final views picture FORCE
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/placed.odb
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/routed.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final/waitara_rme.gds
 views: $(VIEWS_BUILD)/waitara_rme.lef
 
@@ -91,6 +92,14 @@ $(FLOW_BUILD)/route.key: $(FLOW_BUILD)/grt.odb flow/setup.tcl flow/route.tcl flo
 
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/route.key
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/route.log flow/route.tcl
+
+# Timing ECO on extracted parasitics: slew, setup and hold repair, then the touched nets routed again
+$(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/routed.odb flow/setup.tcl flow/eco.tcl flow/flow.sdc \
+    constraints/waitara_rme_func.sdc FORCE
+	$(call content_key)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.key
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
 
 # Fill, final database, DEF, netlist and GDS
 $(FLOW_BUILD)/final.key: $(FLOW_BUILD)/routed.odb flow/setup.tcl flow/finish.tcl FORCE
