@@ -27,6 +27,10 @@ paths end on ``u_match/u_posted/macro_wdata_q``, the write-data ECC of the poste
 ``XNOR2x2`` take 216 and 293 ps on long wires. Of the 495 hold endpoints under -20 ps, all but four are scan
 inputs.
 
+The database after global route and repair (cell outlines; macros in the two rows):
+
+.. image:: img/grt_017.png
+
 Detailed route
 --------------
 
@@ -38,6 +42,8 @@ Pass       Minutes     Violations
 =========  ==========  ===========
 0          33.7        66,351
 1          42.0        16,604
+2          31.8        14,560
+3          17.9        1,007
 =========  ==========  ===========
 
 After pass 1 the markers are mostly end-of-line keep-out and spacing on M2 to M4, and 2,495 shorts:
@@ -49,5 +55,5 @@ After pass 1 the markers are mostly end-of-line keep-out and spacing on M2 to M4
    Short                0    820     60    954     10    539      6     83      1     19      1      2
    eolKeepOut           0   3657      0   1538      0   1673      0    288      0     31      0      9
 
-Pass 2 had not ended after 45 minutes, and the run was still going when this record was written, so there is no
-routed database, GDS or sign-off run from it yet.
+The router was in its fifth pass when this record was written, so there is no routed database, GDS or sign-off
+run from it yet.

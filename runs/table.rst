@@ -25,6 +25,6 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 014    53beff5            CTS without subtrees, crashed       -171.5   -53.6    -73.3     n/a       n/a        n/a
 015    360128b            Global route, stopped in hold fix   -35.2    -10.5    -47.6     0         n/a        n/a
 016    9d81bed + work     CTS probe, scan order by gate       -9.2     n/a      -26.6     n/a       n/a        33,784
-017    55ff243, 7c7f59d   Detailed route, pass 2 running      -155.8   -10.0    -156.1    0         16,604     33,891
+017    55ff243, 7c7f59d   Detailed route, pass 5 running      -155.8   -10.0    -156.1    0         1,007      33,891
 018    360128b            Logic checks on the tree netlist    n/a      n/a      n/a       n/a       n/a        n/a
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

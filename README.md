@@ -8,10 +8,11 @@ with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99
 ![Clock tree database, run 011](runs/img/cts_011.png)
 
 The design is **not signed off**. The RTL is frozen (see below), the testbench passes with its mutant and
-coverage bars, and the flow has built placement and clock trees on the frozen outline. Global routing of a clock
-tree database converged with no overflow (run 013), but no run has reached detailed routing, so there is no GDS,
-no set of hand-off views and no whole sign-off run yet. The figures below come from the runs and commits named in
-the table, and this file's text from commit 659a927 and later.
+coverage bars, and the flow has built placement, clock trees and a global route with no overflow on the frozen
+outline. Detailed routing (run 017) had not ended when this text was written, so there is no GDS, no set of
+hand-off views and no whole sign-off run yet. The logic checks (equiv, rtl, crossings, structure) pass on the
+netlist after the tree (run 018). The figures below come from the runs and commits named in the table, and this
+file's text from commit 616bfbf and later.
 
 ## RTL freeze
 
@@ -30,8 +31,8 @@ RETURN_ACK write response wait for receives still in the ingress, which the retu
 | RTS in to get request out, uncontended | at most 10 cycles | 8 cycles | bench `+test=latency`, commit af49513 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff mutants, commit af49513 |
 | Coverage, lines and branches | 90% each | 99.9% and 99.5% | signoff coverage, commit af49513 |
-| Setup, every mode, with OCV | 0 ps | func at SS, flow constraints: -12.6 ps placed (ideal clocks, scan_en free); -2.3 ps after the tree and repair | runs 010, 011 (7e0538e) |
-| Hold, every mode | 0 ps | -59.1 ps after the tree and repair, 10,502 hold buffers | run 011 (7e0538e) |
+| Setup, every mode, with OCV | 0 ps | func at SS, flow constraints: -12.6 ps placed (ideal clocks, scan_en free); -2.3 ps after the tree and repair; -216.3 ps on global-route parasitics | runs 010, 011 (7e0538e), 017 (55ff243) |
+| Hold, every mode | 0 ps | -59.1 ps after the tree and repair, 10,502 hold buffers; -76.4 ps on global-route parasitics, not repaired there | runs 011 (7e0538e), 017 (55ff243) |
 | Clock skew, each tree, SS | at most 50 ps | core_clk 147.1 ps, cfg_clk 22.4 ps | run 011, `make clock-tree` |
 | Insertion delay, SS | at most 400 ps | core_clk 489.9 ps, cfg_clk 450.4 ps | run 011, `make clock-tree` |
 | SLVT share | at most 35% | 9.05% after the tree | run 011, `make slvt-share` |
@@ -53,10 +54,13 @@ every model counterexample replayed and its twelve runs passing, mutants and cov
 constraints for func, scan_shift and mbist, the flow through placement and clock trees with the floorplan check
 and `signoff run --early` passing, and the project's own checks (`make own-checks`, `make reset-x`).
 
-Open, each listed in signoff/pending with its figure: setup and hold, the clock tree's skew and insertion
-delay, routing and GDS, and the whole sign-off run with every check that needs the final database. The mutants
+Open, each listed in signoff/pending with its figure: detailed routing, GDS and the whole sign-off run with every
+check that needs the final database, setup and hold, and the clock tree's skew and insertion delay. The ECO stage
+(`make eco`, repair on extracted parasitics of the routed database) is written but has not been run. The mutants
 left standing, the uncovered branches and one difference between the RTL and the specification (a second
-receive meeting an uncorrectable descriptor) are named in doc/specification.rst's verification plan.
+receive meeting an uncorrectable descriptor) are named in doc/specification.rst's verification plan. Two more
+differences came up in run 018 and are open: the AXI4-Lite readies open about 133 core cycles after the core reset
+rises, against 130 in doc/interface.rst, and an entry holding an uncorrectable word keeps its slot for inserts.
 
 ## Building and testing
 
@@ -78,7 +82,8 @@ Other targets:
 | `make unit` | unit tests of the shared RTL units |
 | `make model` | the Murphi models of the match rules and the match pipeline (about 3 minutes) |
 | `make reset-x` | four-state reset simulation in Icarus (18 s on commit 70deb17) |
-| `make synth floorplan place cts route final views` | the flow stages, each rebuilt when its inputs' content changes |
+| `make synth floorplan place cts grt route final views` | the flow stages, each rebuilt when its inputs' content changes |
+| `make eco` | timing ECO on the routed database (written, not yet run) |
 | `make ir-estimate` | static IR estimate on the placed database with the bump sources |
 | `make own-checks` | scan shift simulation, SLVT share, utilization and clock tree targets on the final database |
 | `make signoff` | every stage to GDS and the views, then the whole sign-off run and the project's own checks |
