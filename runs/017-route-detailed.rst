@@ -34,8 +34,8 @@ The database after global route and repair (cell outlines; macros in the two row
 Detailed route
 --------------
 
-The router uses about 45 GB on this 47 GB machine (peak 47.7 GB in its second pass), so a 16 GB swap file was
-added while it ran and every other job was held back.
+The router used about 45 GB on this 47 GB machine (peak 47.7 GB in its second pass), so a 16 GB swap file was
+added while it ran, and other jobs were kept to two cores.
 
 =========  ==========  ===========
 Pass       Minutes     Violations
@@ -44,9 +44,20 @@ Pass       Minutes     Violations
 1          42.0        16,604
 2          31.8        14,560
 3          17.9        1,007
+4 to 8     7.2         25
+9          8.2         0
 =========  ==========  ===========
 
-After pass 1 the markers are mostly end-of-line keep-out and spacing on M2 to M4, and 2,495 shorts:
+Detailed routing took 2 hours 22 minutes and ended clean after pass 9, with 1,663,083 um of wire and 1,623,133
+vias:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 17:21:59, elapsed time = 02:22:12, memory = 37525.61 (MB), peak = 47718.25 (MB)
+   route: 0 routing violations
+
+After pass 1 the markers were mostly end-of-line keep-out and spacing on M2 to M4, with 2,495 shorts:
 
 ::
 
@@ -55,5 +66,9 @@ After pass 1 the markers are mostly end-of-line keep-out and spacing on M2 to M4
    Short                0    820     60    954     10    539      6     83      1     19      1      2
    eolKeepOut           0   3657      0   1538      0   1673      0    288      0     31      0      9
 
-The router was in its fifth pass when this record was written, so there is no routed database, GDS or sign-off
-run from it yet.
+``make final`` then filled the rows and streamed the GDS in about a minute (the three macros have no layout and
+are left empty, ``GDS_ALLOW_EMPTY``), and ``make views`` wrote the LEF, netlist, Liberty and SPEF at both corners
+and the SDC of each mode in seven minutes. The two SPEF files are the same, because the platform's extraction
+rules have one corner.
+
+.. image:: img/route_017.png
