@@ -91,3 +91,9 @@ min = 100
 [[goal]]
 figure = "bench_rts_get_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze: die 340.578 x 172.530 um (core 336.258 x 168.210 um) for 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 58759.0
+max = 58761.0
