@@ -4,56 +4,245 @@ Waitara-RME integration notes
 ``waitara_rme`` is hardened as one flat ASAP7 block, and the NIC carries one per port. You connect it between
 the port's receive pipeline (west), its transmit scheduler (east) and the host's AXI4-Lite bus (north). Signals,
 headers and registers are specified in *Waitara-RME interface* (doc/interface.rst), and the internals in
-*Waitara-RME specification* (doc/specification.rst).
+*Waitara-RME specification* (doc/specification.rst). The block is not signed off yet (see the last section).
 
 Clocks
 ------
 
-``core_clk`` runs at 800 MHz. ``cfg_clk`` must come from the same source at 400 MHz, with each of its rising
-edges on a rising edge of ``core_clk``. The block times the transfer between the two as synchronous, with no
-synchronizer, so the chip's tree must deliver both clocks to the block pins balanced to each other. The block's
-own two trees are held to within 50 ps of each other and to an insertion delay of at most 400 ps at SS, and the
-routed figures are in the run records.
-
-In scan shift your clock controller drives ``scan_clk`` (100 MHz, unrelated to the functional clocks) on both
-``core_clk`` and ``cfg_clk``. The block has no clock multiplexer of its own.
-
-.. list-table:: Port budgets at the block pins
+.. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Clock
-     - Input and output delay
-   * - ``rts_*``, ``rcv_*``, ``cpl_*``
+   * - Clock
+     - Pin
+     - Period
+     - Modes
+   * - ``core_clk``
      - ``core_clk``
-     - 0.5 ns
-   * - ``get_*``, ``trg_*``
-     - ``core_clk``
-     - 0.625 ns
-   * - ``cfg_*``
+     - 1.25 ns (800 MHz)
+     - func, mbist
+   * - ``cfg_clk``
      - ``cfg_clk``
-     - 1.1 ns
-   * - every other port (functional and BIST modes)
-     - ``core_clk``
-     - 0.625 ns
-   * - every port in scan shift
-     - ``scan_clk``
-     - 4.0 ns
+     - 2.5 ns (400 MHz)
+     - func, mbist
+   * - ``scan_clk``
+     - ``core_clk`` and ``cfg_clk``
+     - 10 ns (100 MHz)
+     - scan_shift
 
-The budgets count from the mean clock arrival at the block's registers. Each port is timed with a
-BUFx4_ASAP7_75t_R driver and a 10 fF load. Keep your drivers and loads at the pins near those.
+``cfg_clk`` must come from the same source as ``core_clk`` at half its rate, with each of its rising edges on a
+rising edge of ``core_clk``. At the block pins ``cfg_clk`` therefore rises together with every second rising
+edge of ``core_clk`` and falls together with the rising edge in between (waveform 0 and 1.25 ns in the block's
+SDC). The block finds the phase itself from a ``cfg_clk`` flop that toggles every cycle, so no phase signal is
+needed.
+
+The block times the paths between the two clocks as synchronous, with one core period each and no synchronizer.
+It was timed with both rising edges aligned at its pins, so your tree must deliver the two clocks to the pins
+balanced to each other. These paths lie inside the block and are not in the Liberty models, so a skew between
+the two pins comes off their slack without showing in your timing run. The skew that they allow has not been
+derived. Inside the block
+the two trees' mean insertion delays differ by 3.7 ps at SS (run 019, ``make clock-tree`` with the sign-off
+SPEF). The Liberty models contain the insertion delay of the block's own trees in their arcs, so you add no
+latency for them.
+
+In scan shift your clock controller drives ``scan_clk`` on both ``core_clk`` and ``cfg_clk``, from the same
+edge. The block has no clock multiplexer of its own.
 
 Resets
 ------
 
-Both resets are active low and may be asserted at any time, alone or together, with the clocks running. Hold
-``core_rst_n`` low for at least 3 ``core_clk`` cycles and ``cfg_rst_n`` for at least 3 ``cfg_clk`` cycles. At
-power-up, assert both and start the clocks before you release them.
+Both resets are active low, asserted asynchronously and released through a two-stage synchronizer of their own
+clock. They may be asserted at any time, alone or together, with the clocks running.
 
-After a core reset the block sweeps its counter memories for 128 core cycles, and bit 0 of ``STATUS`` (core ready)
-then reads 1. The three input streams stay closed until your software writes ``SESSION``, which it must do after
-every core reset with a number that differs from the previous one. Completions of gets sent before the reset carry
-the old number and are dropped. A cfg reset alone leaves the core and its traffic running.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Released into
+   * - ``core_rst_n``
+     - 3 ``core_clk`` cycles (3.75 ns)
+     - ``u_core_reset`` on ``core_clk``, and ``u_core_reset_cfg`` on ``cfg_clk`` for the AXI4-Lite slave
+   * - ``cfg_rst_n``
+     - 3 ``cfg_clk`` cycles (7.5 ns)
+     - ``u_cfg_reset`` on ``cfg_clk``
+
+At power-up, assert both resets and start the clocks before you release them. Release ``core_rst_n`` first and
+``cfg_rst_n`` with it or later. This order is the one that the four-state reset simulation (``make reset-x``,
+``cfg_rst_n`` two ``cfg_clk`` cycles after ``core_rst_n``) and the testbench's reset of both domains (three core
+cycles apart) check. A reset of one domain alone, in either domain, is allowed at any time (interface, "Clocks and
+resets").
+
+The release needs no timing from your side. Each reset pin reaches only the clear pins of its synchronizers,
+and the block bounds that path itself (one core period from ``core_rst_n``, one ``cfg_clk`` period from
+``cfg_rst_n``). In ``test_mode`` the
+synchronizers are bypassed and the reset pins act directly.
+
+After a core reset the block sweeps its counter memories for 128 core cycles, and bit 0 of ``STATUS`` (core
+ready) then reads 1. The three input streams stay closed until your software writes ``SESSION``, which it must
+do after every core reset with a number that differs from the previous one. Completions of gets sent before the
+reset carry the old number and are dropped. A cfg reset alone leaves the core and its traffic running.
+
+Port budgets
+------------
+
+Each port has a budget for the part of the cycle that lies outside the block, counted from the mean clock
+arrival at the block's registers. An input must reach its pin within its budget after the clock edge, and the
+path from an output pin to your register may take its budget before the next edge. The block has the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock
+     - Input and output delay, max (min 0)
+   * - west
+     - ``rts_*``, ``rcv_*``, ``cpl_*``
+     - ``core_clk``
+     - 0.5 ns
+   * - east
+     - ``get_*``, ``trg_*``
+     - ``core_clk``
+     - 0.625 ns
+   * - north
+     - ``cfg_*``
+     - ``cfg_clk``
+     - 1.1 ns
+   * - north
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (func and mbist)
+     - ``core_clk``
+     - 0.625 ns
+   * - every edge
+     - every port in scan shift
+     - ``scan_clk``
+     - 4.0 ns
+
+Each port is timed with a BUFx4_ASAP7_75t_R driver and a 10 fF load. Keep your drivers and loads at the pins
+near those. In a top-level timing run the Liberty models give the block's side of each path (see "Hand-off
+views").
+
+Floorplan and pins
+------------------
+
+The die is 340.578 x 172.530 um (core 336.258 x 168.210 um), long side east to west, fixed at RTL freeze. Ingress
+streams sit on the west edge (receives north of the RTS pins, completions south of them), get requests and
+triggers on the east edge (triggers to the south), and AXI4-Lite, clocks, resets and test pins on the north
+edge. The south edge has no pins. Signal pins are on M4 (west and east) and M5 (north), and no signal uses M8
+or M9.
+
+.. list-table:: Signal pins by edge (``make views``, run 019 database)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - From (um)
+     - To (um)
+   * - west
+     - 454
+     - M4
+     - 45.516
+     - 163.884
+   * - north
+     - 191
+     - M5
+     - 107.628
+     - 204.300
+   * - east
+     - 324
+     - M4
+     - 45.516
+     - 95.724
+
+*Waitara-RME pin order* (doc/pin_order.rst) gives every pin with its edge, layer, position and order along its
+edge. It is generated by ``make pin-order`` (scripts/pin_order.tcl) from the final database, and ``make views``
+writes the same table as ``waitara_rme_pins.csv``.
+
+Power grid and bumps
+--------------------
+
+The block has one supply pair, VDD and VSS. It contains the top's M8 and M9 grid over its area: 1.6 um straps at
+a pitch of 8 um for each net, with VDD and VSS alternating every 4 um (M8 horizontal, M9 vertical). The LEF
+gives these straps as the supply pins, on both layers.
+
+.. list-table:: Supply straps in the LEF (``make views``, run 019 database)
+   :header-rows: 1
+
+   * - Net
+     - M9 straps, left edge x (um)
+     - M8 straps, lower edge y (um)
+   * - VSS
+     - 2.36 + 8n, 42 straps from y = 2.151 to 170.379
+     - 2.36 + 8n, 21 straps
+   * - VDD
+     - 6.36 + 8n, 42 straps from y = 2.151 to 170.379
+     - 6.36 + 8n, 21 straps
+
+Your grid must continue these straps at the same pitch and offset. The gaps between them are not obstructed,
+so your router may use M8 and M9 there.
+
+The static drop limit is 3% of the supply at 1.25 times the virus power, which is 2.4% (16.8 mV at 0.7 V) at
+the virus power. The block's share of it covers the path from the bump pads to the cell rails, and is split
+into 1.4% in M8 and M9 and 1.0% from M8 down (specification, "Power grid"). The drop of the package and of the
+chip above the bumps is not part of it.
+
+The share holds only if your bumps feed the grid as the analysis assumes:
+
+* bumps at a 50 um pitch over the block, 7 x 4 centred on the die, alternating VDD and VSS, with VDD at the
+  south-west corner (first bump centre at 20.289, 11.265 um);
+* each bump a 16 um pad footprint on the M9 straps of its net under it, which puts four M8 to M9 crossings of
+  its net under each pad.
+
+The crossings are listed in signoff/power_sources.toml, which ``make power-sources`` (flow/bumps.tcl) writes
+from the grid, and sign-off feeds the grid there. The pad size and the bump positions are assumptions that you
+must confirm. With a single source point a bump, the drop in M8 and M9 would be about three times as high
+(12.9 against 3.8 mV, estimate in the specification).
+
+In the sign-off of run 019 the block uses 1.96% on VDD and 1.83% on VSS at its worst standard cell, and 3.42%
+and 3.16% at the supply pins of the two register-file macros, which is over its share and open (see the last
+section). Power on the workload at TT is 126.9 mW, 86.2 mW of it in the macros (sign-off, run 019).
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - ``test_mode``
+     - 1 for the whole scan test. It bypasses the reset synchronizers, so the reset pins act directly.
+   * - ``scan_en``
+     - 1 to shift, 0 to capture. It is also the test enable of every clock gate.
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - 32 chains, each within one clock tree and with no lockup latch
+
+Chains 0 to 30 are on the ``core_clk`` tree and hold 640 or 641 flops, and chain 31 is on the ``cfg_clk`` tree
+with 165 flops (``make scan-sim`` on the run 019 netlist). Every flop except the six reset synchronizer flops is
+on a chain. The chains are stitched in layout, so the pattern generator must take the order and length of each
+chain from the final netlist, in which scripts/scan_chains.py traces them from ``scan_out`` back to
+``scan_in``. Each ASAP7 scan flop has only an inverted output, which inverts the data once per flop, so a chain
+of odd length inverts what it shifts.
+``scan_out`` is tied low in the RTL and connected only in the final netlist.
+
+Shift and capture as follows:
+
+1. Hold ``test_mode`` at 1, and ``core_rst_n`` and ``cfg_rst_n`` at 1 (released), for the whole test.
+2. Set ``scan_en`` to 1 and pulse ``scan_clk`` on both clock pins at most every 10 ns, once for each flop of the
+   longest chain (641).
+3. Set ``scan_en`` to 0 and give one capture pulse.
+4. Set ``scan_en`` to 1 and shift the response out while you shift the next pattern in.
+
+The scan_shift budget of 4.0 ns applies here. ``scan_in`` and ``scan_en`` must reach their pins within 4.0 ns
+after the ``scan_clk`` edge, and your capture of ``scan_out`` may take 4.0 ns before the next edge. Shifting on
+the final netlist passes in Verilator (``make scan-sim``, 897 cycles, run 019). The capture pulse and the reset
+pins' direct action in ``test_mode`` are timed in the scan_shift mode but have not been simulated.
+
+Memory BIST
+-----------
+
+Memory BIST runs at the core clock under register control, as the interface describes. BIST overwrites the
+memories. Apply a core reset before traffic resumes.
 
 Initiator and completion contracts
 ----------------------------------
@@ -83,75 +272,59 @@ between the ``RETURN_ACK`` write and its response.
 ``cfg_irq`` is a level on ``cfg_clk``, high while any enabled bit of ``IRQ_STATUS`` is set. ``IRQ_ENABLE`` resets
 to 0. Enable the sources you handle after each core reset. The bits are cleared by writing 1.
 
-Floorplan and pins
-------------------
-
-The core is a 2:1 rectangle of about 300 x 150 um, long side east to west. The figures that are frozen come
-from the first synthesis and are in the specification. Ingress streams sit on the west edge (receives north of
-the RTS pins, completions south of them), get requests and triggers on the east edge (triggers to the south),
-and AXI4-Lite, clocks, resets and test pins on the north edge, west of the macros that stand there. Signal pins
-are on M4 to M7, and no signal uses M8 or M9.
-
-Power grid
-----------
-
-The block has one supply pair, VDD and VSS. It contains the top's M8 and M9 grid over its area, 1.6 um straps
-at a pitch of 8 um for each net, with VDD and VSS alternating every 4 um (M8 horizontal, M9 vertical). Your grid
-must continue these straps at the same pitch and offset, and the block's supply pins are its M9 straps.
-
-The static drop limit of the block covers the path from the bump pads to the cell rails. It was estimated, and is
-checked at sign-off, with bumps at a 50 um pitch over the block, alternating VDD and VSS, each modelled as a 16 um
-pad footprint on the M9 straps under it. The pad size and the bump positions are assumptions that you must
-confirm. With a single contact point a bump, the drop in the top metals would be about three times as high. The
-drop of the package and of the chip above the bumps is not part of the block's budget.
-
-Scan and BIST
--------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Use
-   * - ``test_mode``
-     - 1 for the whole scan test. It bypasses the reset synchronizers, so the reset pins act directly.
-   * - ``scan_en``
-     - shift enable, also the test enable of every clock gate
-   * - ``scan_in[31:0]``, ``scan_out[31:0]``
-     - 32 chains, each within one clock tree and with no lockup latch
-
-The chains are stitched in layout. ``scan_out`` is tied low in the RTL and connected in the final netlist.
-Each ASAP7 scan flop has only an inverted output, which inverts the data once per flop. The pattern generator
-must use the chain order and length of the final netlist. The four reset synchronizer flops are not on a chain.
-
-Memory BIST runs at the core clock under register control, as the interface describes. BIST overwrites the
-memories. Apply a core reset before traffic resumes.
-
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout and the installed tools.
+``make views`` writes the views from the final database (build/flow/final/waitara_rme.odb) into build/views, in
+one OpenROAD session for each corner and one for each mode (flow/views.tcl). The GDS is written before, by the
+final stage.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the routed block with its macros
-   * - LEF
-     - abstract with the signal pins, obstructions on M1 to M8, and the M9 supply straps as pins
-   * - Liberty
-     - timing models at SS, TT and FF, each written in a session of its own so that one corner's clock-to-output
-       does not leak into another
-   * - netlist
-     - Verilog of the final netlist, scan chains included
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - one file for each mode (func, scan_shift, mbist)
+   * - build/flow/final/waitara_rme.gds
+     - the routed and filled block. The SRAM and register-file macros are empty cells, because the kit's
+       macros have no layout.
+   * - waitara_rme.lef
+     - abstract with the signal pins, obstructions on M1 to M7 over the die, and the M8 and M9 supply straps as
+       the VDD and VSS pins
+   * - waitara_rme_slow.lib, waitara_rme_typical.lib, waitara_rme_fast.lib
+     - timing models at SS, TT and FF, each from a session that loads that corner alone, so that one corner's
+       clock-to-output does not leak into another
+   * - waitara_rme.v
+     - the final netlist with its scan chains, without tap and fill cells
+   * - waitara_rme.spef
+     - parasitics of the routed block, extracted with the platform's rules
+   * - waitara_rme_func.sdc, waitara_rme_scan_shift.sdc, waitara_rme_mbist.sdc
+     - the constraints of each mode as timed on the built trees, standing alone
+   * - waitara_rme_pins.csv
+     - the pin order
 
-The views are written from an SDC without a driving cell on the clock port, so that the models do not count
-the driver into each arc. The SRAM macros have a typical view only, and the timing and power figures that
-rest on them are estimates. The hand-off also includes the pin order, the virus vector with its IR report,
-and the BIST simulation on the final netlist.
+The slow corner's session extracts the parasitics and writes the SPEF, and every session reads it back, since
+the delay calculation does not take the extraction alone. The extraction rules hold a single corner, so one SPEF
+serves all three corners. The timing models come from the functional constraints without the port drivers, so
+that the arcs do not count a driver, and with no source latency, since your tree supplies it. They contain the
+block's clock tree delay as clock tree path arcs and in each constraint and clock-to-output arc. Their cell area
+is the die's area, and VDD and VSS are supply pins. The SRAM macros have a typical Liberty view only, which
+every corner reads, so every timing figure that involves them is an estimate.
+
+Each mode SDC is written by OpenSTA after the project's constraints have been applied to the built database with
+its parasitics. It sources no file and reads none. Its input and output delays refer to one register clock pin
+inside the block (``-reference_pin``) and its times are in ps, so read it with the netlist and the ASAP7 Liberty
+files. The order of some lines differs from one run to the next.
+
+``make check-views`` (scripts/check_views.py) reads the views and fails when they disagree. It checks that the
+netlist, the LEF, the three Liberty models, the SPEF, the pin order and doc/pin_order.rst name the same 969
+ports with the same directions and bus bits, that each pin in the pin order has the layer and position of its
+LEF pin, and that each mode SDC stands alone and names only existing ports. A missing view fails the check.
+``make check-views VIEWS_BUILD=folder`` checks the views in another folder.
+
+What is not signed off
+----------------------
+
+The block has not passed sign-off. The open items are timing (setup at SS and hold at every corner), the clock
+trees' slew, skew and insertion delay, signal slew and capacitance, port buffering of some scan inputs, and IR
+drop at the register-file macros. signoff/pending lists each with its current figure and run, and README.md
+gives the state of the design. Treat every timing figure of the views as that of a block still in closure.
