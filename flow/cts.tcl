@@ -102,11 +102,20 @@ detailed_placement
 # 60 ps of slew. BUFx6f and BUFx4f are offered for the small branches behind the clock gates, where a strong
 # buffer only adds input load. All are LVT like the flops, so that the tree and the registers move together
 # across corners.
+# Build trees on the two clock pins' nets alone, so that each gate clone drives its registers without a subtree of
+# its own; the balancing below then aligns the gated registers with the ungated ones
 estimate_parasitics -placement
+set root_nets {}
+foreach port {core_clk cfg_clk} {
+  lappend root_nets [[[$block findBTerm $port] getNet] getName]
+}
 clock_tree_synthesis \
-  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L \
+  -clk_nets $root_nets \
+  -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
   -balance_levels \
   -repair_clock_nets \
   -no_insertion_delay
@@ -178,6 +187,16 @@ dict for {iterm net_name} $macro_clock_nets {
 detailed_placement
 estimate_parasitics -placement
 
+# Balance core_clk's leaves on their slow-corner arrivals
+set_propagated_clock [all_clocks]
+source flow/clock_balance.tcl
+report_clock_spread core_clk "before balancing"
+set pads [balance_clock core_clk 8 10.0 0.95]
+puts "cts: $pads delay cells on core_clk leaves"
+detailed_placement
+estimate_parasitics -placement
+report_clock_spread core_clk "after balancing"
+
 # Read the constraints again so that the port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc flow/flow.sdc
@@ -191,8 +210,15 @@ set core_mean [mean_clock_arrival core_clk slow]
 set cfg_mean [mean_clock_arrival cfg_clk slow]
 puts [format "cts: mean arrival core_clk %.1f ps, cfg_clk %.1f ps" $core_mean $cfg_mean]
 set delay_buffers 0
-while {$core_mean - $cfg_mean > 10.0 && $delay_buffers < 60} {
-  insert_buffer -net cfg_clk -buffer_cell BUFx2_ASAP7_75t_L -buffer_name cfg_clk_delay_$delay_buffers
+while {$core_mean - $cfg_mean > 10.0 && $delay_buffers < 30} {
+  set cell BUFx2_ASAP7_75t_L
+  foreach {candidate delay} $::balance_delay_cells {
+    if {$delay <= $core_mean - $cfg_mean} {
+      set cell $candidate
+      break
+    }
+  }
+  insert_buffer -net cfg_clk -buffer_cell $cell -buffer_name cfg_clk_delay_$delay_buffers
   incr delay_buffers
   estimate_parasitics -placement
   set cfg_mean [mean_clock_arrival cfg_clk slow]
@@ -213,7 +239,7 @@ report_sink_classes
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_pins u_mbist/u_select_buf/Y]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
 detailed_placement
@@ -237,4 +263,4 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_design_area
 
-write_db build/flow/cts.odb
+write_db build/flow/cts_func.odb

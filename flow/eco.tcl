@@ -57,8 +57,15 @@ foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [eco_state $inst]
 }
 
-# Remove the fill, repair slew, setup and then hold, and legalize only the new and resized cells
+# Remove the fill and route every net globally, so that the router knows the usage of the wires that stay, then
+# follow the netlist changes from here
+# A global route started incremental in a fresh session has no usage at all: in run 021 it routed the cleared nets
+# through full regions (GRT-0096 showed 7.6% usage), and the detailed router then met 2.7 million violations.
 remove_fillers
+source scripts/grt_reserves.tcl
+apply_grt_reserves
+global_route -congestion_iterations 30 -congestion_report_file build/flow/congestion_eco.rpt
+global_route -start_incremental
 
 # A buffer on each port net that meets a cell other than a buffer, since the chains were stitched to the scan ports
 # after the ports were buffered
@@ -145,7 +152,7 @@ puts "eco: $split_leaves clock leaves split"
 # Repair slew first, with test_mode and the BIST select free as in the earlier stages
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_pins u_mbist/u_select_buf/Y]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
 repair_timing -setup -repair_tns 10 -max_iterations 2000 -verbose
@@ -182,4 +189,7 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [dict size $touched] nets cleared for routing"
+
+# Route the changed nets globally against the usage of the others, and keep their guides in the database
+global_route -end_incremental -congestion_report_file build/flow/congestion_eco_repair.rpt
 write_db build/flow/eco_placed.odb

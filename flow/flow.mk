@@ -5,8 +5,9 @@ FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_ORFS := $(abspath $(FLOW_BUILD)/orfs)
 FLOW_RESULTS := $(FLOW_ORFS)/results/asap7/waitara_rme/base
 OPENROAD_RUN := openroad -exit -threads 4
-VIEWS_BUILD := build/views
+VIEWS_BUILD ?= build/views
 VIEW_MODES := func scan_shift mbist
+VIEW_CORNERS := slow typical fast
 
 # The platform overwrites DONT_USE_CELLS, so the whole list goes on make's command line
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -70,15 +71,17 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/place.key
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/place.log flow/place.tcl
 
 # Clock trees and repair at both corners
-$(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/placed.odb flow/setup.tcl flow/cts.tcl flow/clock_stats.tcl flow/flow.sdc \
-    constraints/waitara_rme_func.sdc FORCE
+$(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/placed.odb flow/setup.tcl flow/cts.tcl flow/clock_stats.tcl flow/clock_balance.tcl \
+    flow/cts_scan.tcl flow/flow.sdc constraints/waitara_rme_func.sdc constraints/waitara_rme_scan_shift.sdc FORCE
 	$(call content_key)
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.key
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/cts.log flow/cts.tcl
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/cts_scan.log flow/cts_scan.tcl
 
 # Global routing and repair
-$(FLOW_BUILD)/grt.key: $(FLOW_BUILD)/cts.odb flow/setup.tcl flow/grt.tcl flow/flow.sdc \
+$(FLOW_BUILD)/grt.key: $(FLOW_BUILD)/cts.odb flow/setup.tcl flow/grt.tcl flow/clock_balance.tcl flow/eco_timing.tcl \
+    flow/flow.sdc \
     constraints/waitara_rme_func.sdc FORCE
 	$(call content_key)
 
@@ -86,7 +89,7 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.key
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/grt.log flow/grt.tcl
 
 # Detailed routing
-$(FLOW_BUILD)/route.key: $(FLOW_BUILD)/grt.odb flow/setup.tcl flow/route.tcl flow/flow.sdc \
+$(FLOW_BUILD)/route.key: $(FLOW_BUILD)/grt.odb flow/setup.tcl flow/route.tcl flow/eco_timing.tcl flow/flow.sdc \
     constraints/waitara_rme_func.sdc FORCE
 	$(call content_key)
 
@@ -95,7 +98,7 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/route.key
 
 # Timing ECO on extracted parasitics: slew, setup and hold repair, and legalization of the new and resized cells
 $(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/routed.odb flow/setup.tcl flow/eco.tcl flow/eco_timing.tcl flow/flow.sdc \
-    constraints/waitara_rme_func.sdc FORCE
+    flow/grt.tcl scripts/grt_reserves.tcl constraints/waitara_rme_func.sdc FORCE
 	$(call content_key)
 
 $(FLOW_BUILD)/eco_placed.odb: $(FLOW_BUILD)/eco.key
@@ -103,7 +106,7 @@ $(FLOW_BUILD)/eco_placed.odb: $(FLOW_BUILD)/eco.key
 
 # The nets that the ECO cleared, routed again, in a session of its own
 $(FLOW_BUILD)/eco_route.key: $(FLOW_BUILD)/eco_placed.odb flow/setup.tcl flow/eco_route.tcl flow/eco_timing.tcl \
-    flow/grt.tcl scripts/grt_reserves.tcl flow/flow.sdc constraints/waitara_rme_func.sdc FORCE
+    flow/flow.sdc constraints/waitara_rme_func.sdc FORCE
 	$(call content_key)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_route.key
@@ -118,17 +121,20 @@ $(FLOW_BUILD)/final/waitara_rme.gds: $(FLOW_BUILD)/final.key
 
 $(FLOW_BUILD)/final/waitara_rme.odb: $(FLOW_BUILD)/final/waitara_rme.gds
 
-# Hand-off views: LEF, netlist, Liberty and SPEF per corner, SDC per mode
-$(VIEWS_BUILD)/views.key: $(FLOW_BUILD)/final/waitara_rme.gds flow/views.tcl \
+# Hand-off views: LEF, netlist, SPEF and pin order from the slow corner's session, Liberty per corner, SDC per mode
+$(VIEWS_BUILD)/views.key: $(FLOW_BUILD)/final/waitara_rme.gds flow/views.tcl scripts/pin_order.tcl \
     $(foreach mode,$(VIEW_MODES),constraints/waitara_rme_$(mode).sdc) FORCE
 	$(call content_key)
 
+# Run the slow corner's session first, because it writes the SPEF that every later session reads
 $(VIEWS_BUILD)/waitara_rme.lef: $(VIEWS_BUILD)/views.key
-	set -e
-	VIEW_CORNER=slow $(OPENROAD_RUN) -log $(VIEWS_BUILD)/views_slow.log flow/views.tcl
-	VIEW_CORNER=fast $(OPENROAD_RUN) -log $(VIEWS_BUILD)/views_fast.log flow/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  VIEWS_DIR=$(VIEWS_BUILD) VIEW_CORNER=$$corner $(OPENROAD_RUN) -log $(VIEWS_BUILD)/views_$$corner.log \
+	    flow/views.tcl || { rm -f $@; exit 1; }; \
+	done
 	for mode in $(VIEW_MODES); do \
-	  VIEW_CORNER=slow VIEW_MODE=$$mode $(OPENROAD_RUN) -log $(VIEWS_BUILD)/views_$$mode.log flow/views.tcl; \
+	  VIEWS_DIR=$(VIEWS_BUILD) VIEW_CORNER=slow VIEW_MODE=$$mode $(OPENROAD_RUN) -log $(VIEWS_BUILD)/views_$$mode.log \
+	    flow/views.tcl || { rm -f $@; exit 1; }; \
 	done
 
 # Layout picture of the newest database named, the final one by default

@@ -40,37 +40,37 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file build
   error "grt: global route overflows, see build/flow/congestion.rpt: $message"
 }
 
-# Report timing on global-route parasitics
+# Report the tree and timing on global-route parasitics, setup at SS and hold at SS and FF
+source flow/clock_balance.tcl
+source flow/eco_timing.tcl
 estimate_parasitics -global_routing
-puts "grt: before repair"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
+report_clock_spread core_clk "global route"
+report_clock_spread cfg_clk "global route"
+eco_report grt_before
 
 # Repair with global-route parasitics, with test_mode and the BIST select free for slew, because repair_design
 # skips nets that the functional case analysis holds constant
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_pins u_mbist/u_select_buf/Y]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
 
-# Repair the worst tenth of the failing endpoints, then reroute the nets that legalization moved
-# Hold is left to the ECO stage on extracted parasitics. On global-route parasitics its repair took about a second an
-# endpoint, ignored -max_iterations, and after 55 minutes and 2,700 endpoints had stopped gaining.
+# Repair the worst tenth of the failing setup endpoints, then hold at both corners, and reroute the nets that
+# legalization moved
+# Hold repair is bounded, because on the unbalanced tree of earlier runs it took about a second an endpoint and
+# after 55 minutes and 2,700 endpoints had stopped gaining.
 repair_timing -setup -repair_tns 10 -verbose
+set before_hold [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin 10 -max_iterations 3000 -verbose
+puts "grt: [expr {[llength [[ord::get_db_block] getInsts]] - $before_hold}] hold buffers"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/congestion_repair.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
-puts "grt: after repair"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-puts "grt: max slew violations [sta::max_slew_violation_count], max capacitance violations\
-  [sta::max_capacitance_violation_count]"
+eco_report grt_after
 report_design_area
 
 # Check antennas; the ASAP7 technology LEF has no antenna rules and the kit has no diode cell

@@ -38,6 +38,17 @@ add_pdn_connect -grid posted_banks -layers {M5 M6}
 add_pdn_connect -grid posted_banks -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid posted_banks -layers {M7 M8}
 
+# Dense M5 to M7 straps over the counter register files, whose M4 supply rails are 8.4 um long and met only one or
+# two core straps each, so that the drop at their pins was the block's worst
+define_pdn_grid -name register_files -voltage_domains CORE -macro -instances {.*u_counter.*u_ct.*u_macro} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.300
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid register_files -layers {M7 M8}
+
 # Other macros take the core straps on their M4 supply pins
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}

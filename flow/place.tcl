@@ -13,15 +13,15 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x 2.0 -halo_width_y 2.0
 global_connect
 
-# Buffer the ports so that every switching port has its own driver or load
-buffer_ports -inputs -outputs
-
 # Place globally, timing-driven
 set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -routability_driven -density 0.62
 
 # Stitch the chains now that the flops have locations
 stitch_scan_chains 32 {core_clk cfg_clk}
+
+# Buffer the ports after stitching, so that every scan port gets its buffer too
+buffer_ports -inputs -outputs
 
 # Give every tie load a tie cell of its own, because one tie from synthesis drives over a hundred buffers
 foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
@@ -30,7 +30,7 @@ foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # Legalize
 detailed_placement
@@ -40,7 +40,7 @@ detailed_placement
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_pins u_mbist/u_select_buf/Y]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
 detailed_placement

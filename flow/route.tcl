@@ -22,10 +22,9 @@ if {[file exists build/flow/route_drc.rpt]} {
 puts "route: $violations routing violations"
 write_db build/flow/routed.odb
 
-# Report timing on extracted parasitics, after the database is written because extraction drops the router's patches
+# Report timing on extracted parasitics read back at each corner, as sign-off reads them, after the database is
+# written because extraction drops the router's patches
+source flow/eco_timing.tcl
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-puts "route: after detailed route, extracted"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
+eco_extract build/flow/route.spef
+eco_report route
