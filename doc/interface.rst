@@ -36,14 +36,37 @@ in any cycle.
 A core reset clears every table, queue, pipeline stage, count and log, and clears the session. After the
 release the block sweeps both counter memories to zero, which takes 128 core cycles. Until the sweep has
 ended every stream holds its ``tready`` low and the AXI4-Lite slave holds ``cfg_awready``, ``cfg_wready`` and
-``cfg_arready`` low. These readies go low as soon as ``core_rst_n`` falls, without waiting for a clock edge, and
-stay low until the sweep ends, 130 core cycles after the pin rises (two synchronizer cycles and 128 sweep
-cycles). An access that you present during a core reset or the sweep is taken after the sweep and carried out
+``cfg_arready`` low. These readies go low as soon as ``core_rst_n`` falls, without waiting for a clock edge.
+An access that you present during a core reset or the sweep is taken after the sweep and carried out
 normally. An AXI4-Lite access that was accepted before the core reset and is still unanswered
 (neither ``cfg_bvalid`` nor ``cfg_rvalid`` high yet) is answered with SLVERR, and whatever it changed is cleared
 by the reset. The streams ``rts``, ``rcv`` and ``cpl`` then stay closed until you
 write ``SESSION`` (below). ``get_tvalid`` and ``trg_tvalid`` are low from the first core edge of the reset
 until new work leaves.
+
+The release is timed in rising ``core_clk`` edges, counted from the first edge after ``core_rst_n`` rises (edge
+1), with ``cfg_rst_n`` high and ``core_rst_n`` released away from a ``core_clk`` edge. The synchronizer releases
+the core after edge 2, and the 128 sweep cycles end with edge 130. The core registers its ready flag, which
+``STATUS`` bit 0 shows, on edge 131. The AXI4-Lite slave samples that flag on ``cfg_clk``, so its three readies
+rise on the first ``cfg_clk`` edge after edge 131, which depends on the phase of ``cfg_clk`` at the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge 1
+     - AXI4-Lite readies high from
+     - First access taken on
+   * - not a ``cfg_clk`` edge
+     - edge 132
+     - edge 134
+   * - a ``cfg_clk`` edge
+     - edge 133
+     - edge 135
+
+Each ready is high from the edge named on, and an access whose valid is high then is taken on the next ``cfg_clk``
+edge. The input streams open six core edges after the ``cfg_clk`` edge on which the slave takes the later of the
+``SESSION`` write's address and data. With both presented early, the ``tready`` outputs of ``rts``, ``rcv`` and
+``cpl`` are therefore high from edge 140 or edge 141.
 
 A cfg reset alone returns the AXI4-Lite slave to idle and leaves the core running. A request that the slave
 had passed to the core before the reset is carried out by the core, but its answer is dropped. After a cfg
@@ -388,11 +411,25 @@ not it has reached the memory yet.
 Uncorrectable words
 ~~~~~~~~~~~~~~~~~~~
 
-An uncorrectable word in a posted-receive or unexpected-key lookup counts as an empty entry. If the
-descriptor of an unexpected RTS is uncorrectable when a receive takes it, the block sends a REJECT for that
-RTS (with its key and handle, initiator 0) instead of the GET, and the receive is posted again with its own
-number. The order of that RTS against later RTS of its key is then not kept. Each case is logged in
-``ECC_ERROR``.
+An uncorrectable word in a posted-receive or unexpected-key lookup counts as an empty entry, and the lookup frees
+the entry. An RTS frees a posted-receive entry whose word it reads as uncorrectable, and an exact receive frees
+such an unexpected-RTS entry, whatever the outcome of the operation (a returned receive included). Every operation
+admitted after it can use the entry again. The receive or RTS that the entry held is lost, and no GET is ever sent
+for it. The word is counted once in ``ECC_COUNT[m]`` (bits 31:16), logged in ``ECC_ERROR[m]`` with the entry's
+index as address, and sets ``IRQ_STATUS[0]``. A lookup that reads the same word after the entry has been freed, in
+the next cycle for example, finds the entry empty and logs nothing. A wildcard search that reads an uncorrectable
+unexpected-RTS word skips it and logs it but leaves the entry taken, until an exact receive with a key of that
+bank and index frees it. Each search that reads it counts it again.
+
+If the descriptor of an unexpected RTS is uncorrectable when a receive takes it, the block sends a REJECT for that
+RTS (with its key and handle, initiator 0) instead of the GET, logs the word in ``ECC_ERROR``, and frees the
+entry. The order of that RTS against later RTS of its key is then not kept. The receive is neither lost nor
+returned for this. It is admitted again with its own number, ahead of every receive that the block has not yet
+admitted when it finds the error (up to five receives admitted after it are already past that point and go first).
+It is then handled as if it were new, so it can take another unexpected RTS, be posted, or start a search, and it
+is returned only as any other receive is, when the wildcard table is full or return mode has begun ahead of it.
+While return mode is on, such a receive waits, and it is admitted again once ``RETURN_ACK`` has ended return mode,
+ahead of the receives that you repost.
 
 Pending gets and completions
 ----------------------------

@@ -277,6 +277,9 @@ Flop state
    * - Blocked counts, saturating at 1023
      - 64 x 10
      - ``u_match``
+   * - Repost queue: key 64, ``any_source``, ``any_tag``, handle 16, counter 8, posting number 40, lap
+     - 6 x 131
+     - ``u_match``
    * - Occupancy counts (live UK entries of a context bucket)
      - 64 x 10
      - ``u_unexp``
@@ -386,7 +389,7 @@ cycle k + 1.
      - ``u_get_out``, ``get_tvalid`` high
 
 Only the hit flag, the number, the old flag and the payload of each bank travel from M3 to the centre. An
-uncorrectable PR or UK word counts as an empty entry.
+uncorrectable PR or UK word counts as an empty entry, and M4 frees the entry (next section).
 
 Each PR and UK bank has one port and is read only by the operation kind that never writes it. Inserts into PR
 and UK wait in a four-entry write queue for each table and drain into their bank in a cycle in which no operation
@@ -405,6 +408,27 @@ M1 compares the entering operation's key and indices with the operations in M2 t
 walking wildcard receive, and passes the result to M4 as flags. The M4 decision of one operation feeding the M4
 decision of the next is the one-cycle loop of the design. The flags keep the key compare out of that loop.
 
+Uncorrectable PR and UK words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word read from a PR or UK bank belongs to a live entry when the entry's valid flag, as M4 sees it after the
+bypass from M5, is set and no insert into the same entry is in the write queue or in M5. An RTS in M4 that finds
+such a PR word uncorrectable, in any of the four banks, clears the entry's valid flag together with its own
+decision, whatever that decision is. An exact receive in M4, new or re-admitted and returned or not, does the same
+for an uncorrectable UK word. The clear is registered at the end of M4 like every other flag update, so the
+operation in M4 in the next cycle already sees the way free and may insert into it.
+
+Each such word is reported once, by the operation that frees it, in the memory's ``ECC_COUNT[m]`` bits 31:16 and
+``ECC_ERROR[m]`` (address = the bank index, syndrome), and sets ``IRQ_STATUS[0]``. An operation behind it that
+read the same word before the clear sees the entry free through the bypass and reports nothing. The live and old
+counts of the order window drop by one for each freed entry. The occupancy count of the freed UK entry's context
+bucket is not decremented, because the context is part of the uncorrectable word. A wildcard receive of that
+bucket therefore starts a walk even when no RTS of it is stored, until the next core reset.
+
+The wildcard walk reads UK words outside M4 and can't clear flags. It skips an uncorrectable word and reports it,
+in every walk that reads it, and the entry stays taken until an exact receive with a key of that bank and index
+frees it.
+
 RTS lookup
 ~~~~~~~~~~
 
@@ -419,11 +443,12 @@ at 1023 is logged in ``STATUS.blocked_overflow`` and sets ``IRQ_STATUS[4]``.
 Receive post
 ~~~~~~~~~~~~
 
-In return mode M4 returns the receive (counted in ``RETURN``) and does nothing else. Otherwise an exact receive
-takes the oldest unexpected RTS of its key among the two UK words and the UK queue, clears it, decrements the
-occupancy count and reads UD in M5. With none, it is inserted in the first free PR way, then in the CAM, and with
-the CAM full it enters return mode as the first returned receive (handle logged, ``IRQ_STATUS[2]`` set).
-``RETURN_ACK`` clears return mode in the core cycle in which the write takes effect.
+In return mode M4 returns the receive (counted in ``RETURN``) and does nothing else, apart from freeing a UK entry
+whose word it read as uncorrectable. Otherwise an exact receive takes the oldest unexpected RTS of its key among
+the two UK words and the UK queue, clears it, decrements the occupancy count and reads UD in M5. With none, it is
+inserted in the first free PR way, then in the CAM, and with the CAM full it enters return mode as the first
+returned receive (handle logged, ``IRQ_STATUS[2]`` set). ``RETURN_ACK`` clears return mode in the core cycle in
+which the write takes effect.
 
 Wildcard receive
 ~~~~~~~~~~~~~~~~
@@ -446,10 +471,36 @@ Uncorrectable descriptor
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 If the UD word read for a committed match is uncorrectable in M6, the block sends a REJECT for that RTS with the
-key and RTS handle carried from its UK word and initiator 0, arms no PG entry (the one reserved for it is
-released), and re-admits the receive at M1 ahead of new receives, with its own posting number. The receive is then
-processed again from the UK search. This REJECT leaves the blocked counts unchanged. The event is logged in
-``ECC_ERROR[m]``.
+key and RTS handle carried from its UK word and initiator 0, and arms no PG entry (the one reserved for it is
+released). This REJECT leaves the blocked counts unchanged. The UK entry was already cleared in M4. The event is
+logged in ``ECC_ERROR[m]`` of each UD half whose word is uncorrectable.
+
+The receive, exact or a wildcard receive at the end of its walk, enters the six-entry repost queue at the end of
+the cycle after its M6 cycle, with its key, masks, handle, counter, posting number and old flag. Receives leave
+the queue in the order in which they entered it. The head of the queue has the first claim on M1, ahead of an RTS
+and of the end of a walk, and is admitted when all of these hold:
+
+* the credits for the result queue and PG are met, as for every operation;
+* return mode is off;
+* for an exact receive, the PR write queue has room, and for a wildcard receive, no search is active.
+
+A receive that fails in M6 in cycle t while the queue is empty is admitted at M1 again in cycle t + 2, if the
+conditions above are met, and receives queued behind it follow one a cycle under the same conditions. It is
+processed from the UK search as if it were new, with its own posting number, so it can take another unexpected
+RTS, be inserted in a PR way or the CAM, or start a walk. It is returned only as any receive is, when it finds the
+CAM full, which starts return mode with its handle logged, or when an operation admitted before it has started
+return mode by its M4. At the ports the REJECT leaves in M7 (cycle t + 1), and when the re-admitted exact receive
+takes another unexpected RTS, its GET leaves seven cycles after the REJECT.
+
+From cycle t + 1 until the queue is empty, M1 admits no receive from ``u_rcv_in``. RTS lookups and the end of a
+walk go on. In return mode the hold is lifted, because every receive admitted then is returned in M4 and reads no
+UD, and the queue waits instead. ``RETURN_ACK`` ends return mode without waiting for the queue, and the queued
+receives are then admitted before the receives that the host reposts, since the hold applies again.
+
+Six entries are enough. A new receive is admitted only while the queue is empty and no error waits in the cycle
+after M6. At that moment at most five receives in M2 to M6 and the new one can still fail, and no further receive
+enters until the queue is empty again. No receive is walking at that moment, because no receive is admitted while
+one searches.
 
 Get arming
 ----------
@@ -539,6 +590,14 @@ The list is complete, and it is the one that the pipeline model is built from.
      - ``u_get``
      - ``get_tready`` low
      - the result queue fills, then the credits hold M1
+   * - stall
+     - M1
+     - a receive in the repost queue, or an uncorrectable descriptor in the cycle before, outside return mode
+     - holds the receive stream
+   * - stall
+     - M1
+     - return mode, or the head's credits, PR queue room or search rule not met
+     - holds the repost queue
    * - stall
      - C1
      - trigger queue (8) could overflow, or re-issue queue (4) full for an error completion
@@ -692,7 +751,8 @@ synchronizer's output.
        to zero with correct check bits in 128 cycles.
      - ``rts``, ``rcv`` and ``cpl`` until the sweep has ended and ``SESSION`` is written. ``get_tvalid`` and
        ``trg_tvalid`` are low from the first core edge of the reset. ``cfg_awready``, ``cfg_wready`` and
-       ``cfg_arready`` are low until the sweep has ended.
+       ``cfg_arready`` are low until the slave has sampled the core's ready flag, two or three core edges
+       after the sweep has ended (*Waitara-RME interface*, "Clocks and resets").
    * - ``cfg_rst_n``
      - 3 ``cfg_clk`` cycles (7.5 ns)
      - The AXI4-Lite slave returns to idle, and the epoch is inverted at the release.
@@ -719,7 +779,8 @@ A reset of one domain alone
 
 A core reset alone leaves ``u_cfg`` running. The slave sees the core reset through its own synchronizer on ``cfg_clk``,
 so its readies fall as soon as ``core_rst_n`` falls and are launched from ``cfg_clk`` flops after the release. It answers with SLVERR any access that it had accepted and not yet answered,
-and the register is not changed. It holds its address and write readies low until the sweep has ended. ``cfg_irq``
+and the register is not changed. It holds its address and write readies low until the sweep has ended and it
+has sampled the core's ready flag, which is registered on ``core_clk`` and sampled on ``cfg_clk``. ``cfg_irq``
 falls with the interrupt state, which the core reset clears. You must write ``SESSION`` after each core reset,
 since the three input streams stay closed until then. Completions that still carry the old session are dropped and
 logged.
@@ -1146,9 +1207,6 @@ branches). What is left:
 * The occupancy load of context bucket 61 is not searched, because a search of every bucket would take 8 s of
   simulation. Every bucket's skip is checked.
 * The ``RETURN`` count's saturation at 65,535 receives is not reached.
-* When a second receive meets an uncorrectable descriptor while the repost slot is taken, the RTL returns it
-  through return mode, where this page says it is admitted again. The branch is not covered, and the
-  difference is open.
 
 The project's own scripts cover what ``signoff`` does not measure.
 

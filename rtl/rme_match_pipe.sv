@@ -61,6 +61,7 @@ module rme_match_pipe #(
 );
 
   localparam int CI = $clog2(WILDCARD_ENTRIES);
+  localparam int REPOST_DEPTH = 6;
 
   localparam logic [1:0] KIND_RTS = 2'd0;
   localparam logic [1:0] KIND_RCV = 2'd1;
@@ -103,6 +104,17 @@ module rme_match_pipe #(
     logic [5:0]      bucket;
   } op_t;
 
+  // Receive waiting to be admitted again
+  typedef struct packed {
+    logic [63:0]     key;
+    logic [15:0]     handle;
+    logic [39:0]     seq;
+    logic            lap;
+    logic [7:0]      counter;
+    logic            any_source;
+    logic            any_tag;
+  } repost_t;
+
   // Decided operation in M5 and M6
   typedef struct packed {
     logic            valid;
@@ -126,7 +138,9 @@ module rme_match_pipe #(
     logic [3:0][7:0] pr_index;
     logic [1:0]      uk_write;
     logic [1:0][7:0] uk_index;
-    logic            removed_lap;
+    logic [3:0]      pr_free;
+    logic [1:0]      uk_free;
+    logic [1:0]      uk_lap;
     logic [4:0]      take;
     logic [4:0][15:0] take_handle;
     logic [4:0][7:0] take_counter;
@@ -201,9 +215,13 @@ module rme_match_pipe #(
   logic walk_start;
   logic walk_restart;
 
-  logic replay_valid_q;
-  op_t replay_q;
-  logic replay_overflow;
+  logic [2:0] repost_count_q;
+  repost_t [REPOST_DEPTH-1:0] repost_q;
+  repost_t replay_q;
+  logic replay_wild;
+  logic replay_waiting;
+  logic repost_hold;
+  logic descriptor_error_q;
 
   logic return_active_q;
   logic [15:0] return_first_handle_q;
@@ -220,6 +238,8 @@ module rme_match_pipe #(
   logic [9:0] old_rts_q;
 
   // table interfaces
+  logic [3:0] pr_ecc_uncorrectable;
+  logic [5:0] uk_ecc_uncorrectable;
   logic pr_read_next;
   logic [3:0] pr_lookup_hit;
   logic [3:0][39:0] pr_lookup_seq;
@@ -335,11 +355,15 @@ module rme_match_pipe #(
   assign rts_blocked = search_active_q
                     && wild_match(search_key_q, search_any_source_q, search_any_tag_q, rts_data[63:0]);
 
+  // Hold new receives while one waits to be admitted again. In return mode every receive is
+  // returned in M4 without a UD read, so the hold is lifted and the waiting ones stay queued instead.
+  assign repost_hold = (replay_waiting || descriptor_error_q) && !return_active_q;
+
   assign rcv_wild = rcv_data[88] || rcv_data[89];
   assign rts_request = rts_valid && !rts_blocked && uk_space_ok;
-  assign rcv_request = rcv_valid && !search_active_q && (rcv_wild || pr_space_ok);
-  assign replay_request = replay_valid_q && !ack_pending_q
-                       && (replay_q.wild ? !search_active_q : pr_space_ok);
+  assign rcv_request = rcv_valid && !search_active_q && !repost_hold && (rcv_wild || pr_space_ok);
+  assign replay_request = replay_waiting && !return_active_q
+                       && (replay_wild ? !search_active_q : pr_space_ok);
   assign walk_request = walk_state_q == WALK_DONE;
 
   // Give a reposted receive and the end of a search priority, then alternate
@@ -424,7 +448,7 @@ module rme_match_pipe #(
     m1_op.walk_handle = best_handle_q;
     if (admit_replay) begin
       m1_op.kind = KIND_RCV;
-      m1_op.wild = replay_q.wild;
+      m1_op.wild = replay_wild;
       m1_op.key = replay_q.key;
       m1_op.handle = replay_q.handle;
       m1_op.seq = replay_q.seq;
@@ -479,7 +503,7 @@ module rme_match_pipe #(
 
   // Drive the bank reads of M2
   assign pr_read_next = admit_rts;
-  assign uk_read_next = (admit_rcv && !rcv_wild) || (admit_replay && !replay_q.wild);
+  assign uk_read_next = (admit_rcv && !rcv_wild) || (admit_replay && !replay_wild);
   assign walk_read_next = walk_state_q == WALK_SCAN && !uk_read_next;
 
   // M2 to M4 registers
@@ -550,7 +574,9 @@ module rme_match_pipe #(
   logic [9:0] blocked_next;
   logic blocked_write;
   logic blocked_lost;
-  logic rts_removed_old;
+  logic [3:0] pr_free;
+  logic [1:0] uk_free;
+  logic [1:0] uk_uncorrectable_reported;
 
   assign m4_rts = m4_q.valid && m4_q.kind == KIND_RTS;
   assign m4_rcv = m4_q.valid && m4_q.kind == KIND_RCV;
@@ -586,7 +612,8 @@ module rme_match_pipe #(
     for (int b = 0; b < 4; b++) begin
       pr_bypass[b] = m5_q.valid && m5_q.pr_insert && m5_q.pr_bank == 2'(b) && fwd_pr_index_equal_q[b];
       pr_patch[b] = pr_bypass[b]
-                 || (m5_q.valid && m5_q.pr_clear && m5_q.pr_clear_bank == 2'(b) && fwd_pr_index_equal_q[b]);
+                 || (m5_q.valid && ((m5_q.pr_clear && m5_q.pr_clear_bank == 2'(b)) || m5_q.pr_free[b])
+                     && fwd_pr_index_equal_q[b]);
       pr_valid[b] = pr_patch[b] ? m5_q.pr_insert : pr_lookup_valid[b];
       pr_old[b] = (pr_bypass[b] ? m5_q.lap : pr_lookup_lap[b]) ^ posting_lap_q;
       pr_hit[b] = pr_valid[b] && (pr_bypass[b] ? fwd_key_equal_q : pr_lookup_hit[b]);
@@ -597,7 +624,8 @@ module rme_match_pipe #(
     for (int u = 0; u < 2; u++) begin
       uk_bypass[u] = m5_q.valid && m5_q.uk_insert && m5_q.uk_bank == 1'(u) && fwd_uk_index_equal_q[u];
       uk_patch[u] = uk_bypass[u]
-                 || (m5_q.valid && m5_q.uk_clear && m5_q.uk_clear_bank == 1'(u) && fwd_uk_index_equal_q[u]);
+                 || (m5_q.valid && ((m5_q.uk_clear && m5_q.uk_clear_bank == 1'(u)) || m5_q.uk_free[u])
+                     && fwd_uk_index_equal_q[u]);
       uk_valid[u] = uk_patch[u] ? m5_q.uk_insert : uk_lookup_valid[u];
       uk_old[u] = (uk_bypass[u] ? m5_q.lap : uk_lookup_lap[u]) ^ arrival_lap_q;
       uk_hit[u] = uk_valid[u] && (uk_bypass[u] ? fwd_key_equal_q : uk_lookup_hit[u]);
@@ -652,6 +680,13 @@ module rme_match_pipe #(
     uk_take = uk_hit[0] || uk_hit[1];
     uk_take_bank = uk_hit[1] && !(uk_hit[0] && ranks_older(uk_old[0], uk_seq[0], uk_old[1], uk_seq[1]));
   end
+
+  // Free a live entry whose word the lookup read as uncorrectable. The table reports only
+  // words of entries valid at M3, and the patch from M5 drops one that the operation ahead
+  // has just cleared, so each word is freed and reported once.
+  assign pr_free = pr_ecc_uncorrectable & pr_valid;
+  assign uk_free = m4_rcv && !m4_q.wild ? uk_ecc_uncorrectable[1:0] & uk_valid : 2'b00;
+  assign uk_uncorrectable_reported = m4_rcv && !m4_q.wild ? uk_free : uk_ecc_uncorrectable[1:0];
 
   // Find free ways
   assign uk_free_bank[0] = !uk_valid[0];
@@ -823,16 +858,19 @@ module rme_match_pipe #(
     m4_out.take_handle = {cam_hit_handle, pr_handle};
     m4_out.take_counter = {cam_hit_counter, pr_counter};
     m4_out.take_lap = {cam_hit_old, pr_old} ^ {5{posting_lap_q}};
-    m4_out.removed_lap = rts_removed_old ^ arrival_lap_q;
+    m4_out.pr_free = pr_free;
+    m4_out.uk_free = uk_free;
+    m4_out.uk_lap = uk_old ^ {2{arrival_lap_q}};
     m4_out.blocked_write = blocked_write;
     m4_out.retry = m4_q.retry;
     m4_out.bucket = m4_q.bucket;
     m4_out.blocked_next = blocked_next;
     for (int b = 0; b < 4; b++) begin
-      m4_out.pr_write[b] = (pr_insert && pr_insert_choice == 2'(b)) || (pr_clear && pr_take[b]);
+      m4_out.pr_write[b] = (pr_insert && pr_insert_choice == 2'(b)) || (pr_clear && pr_take[b]) || pr_free[b];
     end
     for (int u = 0; u < 2; u++) begin
-      m4_out.uk_write[u] = (uk_insert && uk_insert_bank == 1'(u)) || (uk_clear && uk_clear_bank == 1'(u));
+      m4_out.uk_write[u] = (uk_insert && uk_insert_bank == 1'(u)) || (uk_clear && uk_clear_bank == 1'(u))
+                        || uk_free[u];
     end
   end
 
@@ -860,7 +898,8 @@ module rme_match_pipe #(
 
   always_ff @(posedge clk) begin
     m5_q <= m4_out;
-    m5_q.valid <= m4_out.valid && !walk_start && !walk_restart && !m4_return;
+    // Keep a returned receive that frees a UK entry, for its flag write in M5
+    m5_q.valid <= m4_out.valid && !walk_start && !walk_restart && (!m4_return || uk_free != 2'b00);
     m6_q <= m5_q;
     if (m5_q.take != '0) begin
       m6_q.rcv_handle <= m5_take_handle;
@@ -902,61 +941,73 @@ module rme_match_pipe #(
     end
   end
 
-  // Keep one receive to repost. The receive is captured while its descriptor is decoded and
-  // the slot is armed a cycle later, which keeps the decode out of the slot control. A second
-  // failing receive while the slot is taken is returned to the host.
-  logic replay_capture;
-  logic replay_captured_q;
-  logic descriptor_error_q;
-  logic [15:0] descriptor_error_handle_q;
-  logic replay_arm;
-
-  assign replay_arm = descriptor_error_q && replay_captured_q;
-  assign replay_capture = m6_q.valid && m6_q.ud_read && !replay_valid_q && !replay_arm;
-  assign replay_overflow = descriptor_error_q && !replay_captured_q;
+  // Capture each receive while its descriptor is decoded, and queue it a cycle later if the
+  // word was uncorrectable, which keeps the decode out of the queue control
+  repost_t repost_stage_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      replay_valid_q <= 1'b0;
-      replay_captured_q <= 1'b0;
       descriptor_error_q <= 1'b0;
     end
     else begin
-      replay_captured_q <= replay_capture;
       descriptor_error_q <= m6_descriptor_error;
-      if (replay_arm) begin
-        replay_valid_q <= 1'b1;
-      end
-      else if (admit_replay) begin
-        replay_valid_q <= 1'b0;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    descriptor_error_handle_q <= m6_q.rcv_handle;
-    if (replay_capture) begin
-      replay_q <= '0;
-      replay_q.kind <= KIND_RCV;
-      replay_q.wild <= m6_q.any_source || m6_q.any_tag;
-      replay_q.key <= m6_q.key;
-      replay_q.handle <= m6_q.rcv_handle;
-      replay_q.counter <= m6_q.counter;
-      replay_q.any_source <= m6_q.any_source;
-      replay_q.any_tag <= m6_q.any_tag;
-      replay_q.seq <= m6_q.seq;
-      replay_q.lap <= m6_q.lap;
+    if (m6_q.valid && m6_q.ud_read) begin
+      repost_stage_q.key <= m6_q.key;
+      repost_stage_q.handle <= m6_q.rcv_handle;
+      repost_stage_q.counter <= m6_q.counter;
+      repost_stage_q.any_source <= m6_q.any_source;
+      repost_stage_q.any_tag <= m6_q.any_tag;
+      repost_stage_q.seq <= m6_q.seq;
+      repost_stage_q.lap <= m6_q.lap;
+    end
+  end
+
+  // Repost queue. The head stays in entry 0 so that M1 needs no read multiplexer. Six
+  // entries cover every receive that can fail while new receives are held.
+  logic [2:0] repost_tail;
+
+  assign repost_tail = repost_count_q - 3'(admit_replay);
+  assign replay_waiting = repost_count_q != 3'd0;
+  assign replay_q = repost_q[0];
+  assign replay_wild = replay_q.any_source || replay_q.any_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      repost_count_q <= '0;
+    end
+    else begin
+      repost_count_q <= repost_tail + 3'(descriptor_error_q);
+    end
+  end
+
+  for (genvar k = 0; k < REPOST_DEPTH; k++) begin : g_repost
+    repost_t behind;
+
+    if (k < REPOST_DEPTH - 1) begin : g_shift
+      assign behind = repost_q[k + 1];
+    end
+    else begin : g_last
+      assign behind = repost_q[k];
+    end
+
+    always_ff @(posedge clk) begin
+      if (descriptor_error_q && repost_tail == 3'(k)) begin
+        repost_q[k] <= repost_stage_q;
+      end
+      else if (admit_replay) begin
+        repost_q[k] <= behind;
+      end
     end
   end
 
   // Return mode
 
-  logic returned;
-  logic [1:0] returned_count;
   logic receive_ahead;
 
-  assign returned = m4_return || replay_overflow;
-  assign returned_count = 2'(m4_return) + 2'(replay_overflow);
   // A receive still in the ingress was taken on rcv before the acknowledge, because none may be presented after it
   assign receive_ahead = rcv_valid
                       || (m2_q.valid && m2_q.kind != KIND_RTS)
@@ -982,17 +1033,14 @@ module rme_match_pipe #(
         if (return_ack) begin
           ack_pending_q <= 1'b1;
         end
-        if (returned) begin
+        if (m4_return) begin
           return_active_q <= 1'b1;
           if (!return_active_q) begin
-            return_first_handle_q <= replay_overflow ? descriptor_error_handle_q : m4_q.handle;
-            return_count_q <= 16'(returned_count);
+            return_first_handle_q <= m4_q.handle;
+            return_count_q <= 16'd1;
           end
-          else if (return_count_q <= 16'hfffd) begin
-            return_count_q <= return_count_q + 16'(returned_count);
-          end
-          else begin
-            return_count_q <= 16'hffff;
+          else if (return_count_q != 16'hffff) begin
+            return_count_q <= return_count_q + 16'd1;
           end
         end
       end
@@ -1014,7 +1062,7 @@ module rme_match_pipe #(
     if (!rst_n) begin
       search_active_q <= 1'b0;
     end
-    else if ((admit_rcv && rcv_wild) || (admit_replay && replay_q.wild)) begin
+    else if ((admit_rcv && rcv_wild) || (admit_replay && replay_wild)) begin
       search_active_q <= 1'b1;
     end
     else if (search_end) begin
@@ -1023,7 +1071,7 @@ module rme_match_pipe #(
   end
 
   always_ff @(posedge clk) begin
-    if ((admit_rcv && rcv_wild) || (admit_replay && replay_q.wild)) begin
+    if ((admit_rcv && rcv_wild) || (admit_replay && replay_wild)) begin
       search_key_q <= m1_op.key;
       search_any_source_q <= m1_op.any_source;
       search_any_tag_q <= m1_op.any_tag;
@@ -1202,34 +1250,50 @@ module rme_match_pipe #(
 
   logic m5_rcv_old;
   logic m5_rts_old;
-  logic m5_removed_old;
   logic rcv_added;
-  logic rcv_removed;
   logic rts_added;
-  logic rts_removed;
+  logic [2:0] rcv_removed;
+  logic [2:0] rcv_removed_old;
+  logic [1:0] rts_removed;
+  logic [1:0] rts_removed_old;
   logic [10:0] live_rcv_next;
   logic [10:0] old_rcv_next;
   logic [9:0] live_rts_next;
   logic [9:0] old_rts_next;
 
-  assign rts_removed_old = uk_old[uk_clear_bank];
-
   assign m5_rcv_old = m5_q.lap ^ posting_lap_q;
   assign m5_rts_old = m5_q.lap ^ arrival_lap_q;
-  assign m5_removed_old = m5_q.kind == KIND_RTS ? |(m5_q.take & m5_q.take_lap) ^ posting_lap_q
-                                                : m5_q.removed_lap ^ arrival_lap_q;
   assign rcv_added = m5_q.valid && (m5_q.pr_insert || m5_q.cam_insert);
-  assign rcv_removed = m5_q.valid && (m5_q.pr_clear || m5_q.cam_clear);
   assign rts_added = m5_q.valid && m5_q.uk_insert;
-  assign rts_removed = m5_q.valid && m5_q.uk_clear;
 
-  // Step each count by one at most, since an operation adds or removes one entry
-  assign live_rcv_next = rcv_added ? live_rcv_q + 11'd1 : rcv_removed ? live_rcv_q - 11'd1 : live_rcv_q;
-  assign old_rcv_next = rcv_added && m5_rcv_old ? old_rcv_q + 11'd1
-                      : rcv_removed && m5_removed_old ? old_rcv_q - 11'd1 : old_rcv_q;
-  assign live_rts_next = rts_added ? live_rts_q + 10'd1 : rts_removed ? live_rts_q - 10'd1 : live_rts_q;
-  assign old_rts_next = rts_added && m5_rts_old ? old_rts_q + 10'd1
-                      : rts_removed && m5_removed_old ? old_rts_q - 10'd1 : old_rts_q;
+  // Count the entries removed, since an RTS can free up to four PR entries beside the one it
+  // takes and a receive the other UK entry beside the one it takes
+  always_comb begin
+    rcv_removed = '0;
+    rcv_removed_old = '0;
+    rts_removed = '0;
+    rts_removed_old = '0;
+    if (m5_q.valid && m5_q.kind == KIND_RTS) begin
+      for (int b = 0; b < 4; b++) begin
+        rcv_removed += 3'(m5_q.pr_write[b]);
+        rcv_removed_old += 3'(m5_q.pr_write[b] && (m5_q.take_lap[b] ^ posting_lap_q));
+      end
+      rcv_removed += 3'(m5_q.cam_clear);
+      rcv_removed_old += 3'(m5_q.cam_clear && (m5_q.take_lap[4] ^ posting_lap_q));
+    end
+    if (m5_q.valid && m5_q.kind != KIND_RTS) begin
+      for (int u = 0; u < 2; u++) begin
+        rts_removed += 2'(m5_q.uk_write[u]);
+        rts_removed_old += 2'(m5_q.uk_write[u] && (m5_q.uk_lap[u] ^ arrival_lap_q));
+      end
+    end
+  end
+
+  // An operation only adds to one table and only removes from the other
+  assign live_rcv_next = rcv_added ? live_rcv_q + 11'd1 : live_rcv_q - 11'(rcv_removed);
+  assign old_rcv_next = rcv_added ? old_rcv_q + 11'(m5_rcv_old) : old_rcv_q - 11'(rcv_removed_old);
+  assign live_rts_next = rts_added ? live_rts_q + 10'd1 : live_rts_q - 10'(rts_removed);
+  assign old_rts_next = rts_added ? old_rts_q + 10'(m5_rts_old) : old_rts_q - 10'(rts_removed_old);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1252,13 +1316,11 @@ module rme_match_pipe #(
   // Tables
 
   logic [3:0] pr_ecc_corrected;
-  logic [3:0] pr_ecc_uncorrectable;
   logic [3:0][7:0] pr_ecc_address;
   logic [3:0][7:0] pr_ecc_syndrome;
   logic [3:0] pr_inject_taken;
   logic [3:0] pr_bist_fail;
   logic [5:0] uk_ecc_corrected;
-  logic [5:0] uk_ecc_uncorrectable;
   logic [5:0][7:0] uk_ecc_address;
   logic [5:0][7:0] uk_ecc_syndrome;
   logic [5:0] uk_inject_taken;
@@ -1408,7 +1470,7 @@ module rme_match_pipe #(
 
   // Collect ECC events, injection and BIST results of memories 0 to 9
   assign ecc_corrected = {4'd0, uk_ecc_corrected, pr_ecc_corrected};
-  assign ecc_uncorrectable = {4'd0, uk_ecc_uncorrectable, pr_ecc_uncorrectable};
+  assign ecc_uncorrectable = {4'd0, uk_ecc_uncorrectable[5:2], uk_uncorrectable_reported, pr_free};
   assign ecc_address = {32'd0, uk_ecc_address, pr_ecc_address};
   assign ecc_syndrome = {32'd0, uk_ecc_syndrome, pr_ecc_syndrome};
   assign inject_taken = {4'd0, uk_inject_taken, pr_inject_taken};
