@@ -1,12 +1,10 @@
 # Clock tree balancing by measured arrival
 
-# Delay cells for padding early branches, with their slow-corner delay in ps into one clock buffer input
-# The steps are small because a delay cell also slows the input edge of the leaf buffer behind it, so larger cells
-# overshot their target by up to 50 ps.
-set ::balance_delay_cells {
-  HB2xp67_ASAP7_75t_L 32
-  HB1xp67_ASAP7_75t_L 22
-}
+# Padding buffer and its slow-corner delay in ps into one clock buffer or gate input
+# Plain buffers pad in steps, because the kit's delay cells have weak outputs: their slow edge into the leaf buffer
+# or clock gate behind them added as much delay again, and branches overshot their target by up to 70 ps.
+set ::balance_step_cell BUFx2_ASAP7_75t_L
+set ::balance_step_delay 20.0
 
 # Group a clock's register and macro clock pins by the cell that drives their clock net
 proc clock_sink_groups {clock} {
@@ -64,7 +62,7 @@ proc compare_drivers {first second} {
 
 # Balance a clock's leaves on the slow corner's estimated arrivals
 # The target is a high quantile of the leaf means in the first round. Each round pads the leaves that arrive early
-# with a delay cell at their driver's input. Padding only adds delay, so a round never undoes an earlier one. Moving
+# with buffers at their driver's input. Padding only adds delay, so a round never undoes an earlier one. Moving
 # late clock gates up the tree and upsizing late drivers were tried and loaded the trunk, so the latest leaves set
 # the target instead.
 proc balance_clock {clock rounds tolerance quantile} {
@@ -119,25 +117,22 @@ proc balance_clock {clock rounds tolerance quantile} {
       }
       if {$mean > $target - $tolerance} continue
 
-      # Early: pad the driver's input with the longest delay cell that does not overshoot
+      # Early: pad the driver's input with a chain of buffers that does not overshoot
       set deficit [expr {$target - $mean}]
-      if {$deficit < $tolerance} continue
-      set cell ""
-      foreach {candidate delay} $::balance_delay_cells {
-        if {$delay <= $deficit} {
-          set cell $candidate
-          break
-        }
-      }
-      if {$cell eq ""} continue
+      set steps [expr {int($deficit / $::balance_step_delay)}]
+      if {$steps < 1} continue
       set location [$inst getLocation]
       set units [expr {double([$block getDbUnitsPerMicron])}]
       set pin_name "[$inst getName]/[[$input getMTerm] getName]"
-      insert_buffer -buffer_cell $cell -net [get_nets [$input_net getName]] -load_pins [get_pins $pin_name] \
-        -location [list [expr {[lindex $location 0] / $units}] [expr {[lindex $location 1] / $units}]] \
-        -buffer_name clock_pad_$padding
+      for {set step 0} {$step < $steps} {incr step} {
+        set feeding_net [[$inst findITerm [[$input getMTerm] getName]] getNet]
+        insert_buffer -buffer_cell $::balance_step_cell -net [get_nets [$feeding_net getName]] \
+          -load_pins [get_pins $pin_name] \
+          -location [list [expr {[lindex $location 0] / $units}] [expr {[lindex $location 1] / $units}]] \
+          -buffer_name clock_pad_$padding
+        incr padding
+      }
       dict set changed_nets [$output_net getName] 1
-      incr padding
       incr padded
     }
     puts [format "clock_balance: %s round %d: %d leaves, target %.1f ps, %d padded" $clock $round [dict size $means] \

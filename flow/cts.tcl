@@ -47,51 +47,70 @@ foreach iterm $macro_clock_pins {
   $iterm disconnect
 }
 
-# Split each clock gate into clones of at most 24 registers, grouped by location, and size each clone to its
-# fanout in LVT like the flops
+# Split each clock gate into clones of at most 24 registers within 40 um, half perimeter, and size each clone to
+# its fanout in LVT like the flops
 # A gate of up to 189 registers needs a subtree of its own, about 170 ps deep, which the tree builder either pays
 # for by clocking the gate early (the enable path loses it) or adds to the skew. A clone of 24 drives its registers
-# directly.
+# directly. Groups cut along the longer side of their box until small enough, because strips cut west to east alone
+# ran the full height of a column of registers.
+proc split_loads {loads limit span} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $limit && $width + $height <= $span} { return [list $loads] }
+  if {[llength $loads] < 2} { return [list $loads] }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_loads [lrange $sorted $half end] $limit $span]]
+}
+
 set db [ord::get_db]
 set gate_limit 24
+set gate_span [expr {40 * [$block getDbUnitsPerMicron]}]
 set clones 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated_net [[$inst findITerm GCLK] getNet]
   set loads {}
   foreach iterm [$gated_net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
+    if {[$iterm isInputSignal]} { lappend loads [concat [[$iterm getInst] getLocation] $iterm] }
   }
-  set groups [expr {([llength $loads] + $gate_limit - 1) / $gate_limit}]
-  set size [expr {[llength $loads] <= 8 ? 2 : 3}]
-  $inst swapMaster [$db findMaster ICGx${size}_ASAP7_75t_L]
-  if {$groups < 2} continue
+  if {[llength $loads] == 0} continue
+  set groups [split_loads $loads $gate_limit $gate_span]
 
-  # Order the loads west to east and give each clone an equal share
-  set loads [lsort -integer -index 0 $loads]
-  set share [expr {([llength $loads] + $groups - 1) / $groups}]
-  for {set group 1} {$group < $groups} {incr group} {
-    set name "[$inst getName]_clone$group"
-    set clone [odb::dbInst_create $block [$inst getMaster] $name]
-    foreach pin {CLK ENA SE} {
-      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  # Keep the first group on the gate itself, and give each other group a clone, each at its group's centre
+  set group_index 0
+  foreach members $groups {
+    if {$group_index == 0} {
+      set gate $inst
+    } else {
+      set name "[$inst getName]_clone$group_index"
+      set gate [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set clone_net [odb::dbNet_create $block "${name}_gclk"]
+      [$gate findITerm GCLK] connect $clone_net
+      foreach load $members {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      incr clones
     }
-    set clone_net [odb::dbNet_create $block "${name}_gclk"]
-    [$clone findITerm GCLK] connect $clone_net
+    set size [expr {[llength $members] <= 8 ? 2 : 3}]
+    $gate swapMaster [$db findMaster ICGx${size}_ASAP7_75t_L]
     set sum_x 0
     set sum_y 0
-    set members [lrange $loads [expr {$group * $share}] [expr {($group + 1) * $share - 1}]]
     foreach load $members {
-      set iterm [lindex $load 1]
-      set location [[$iterm getInst] getLocation]
-      incr sum_x [lindex $location 0]
-      incr sum_y [lindex $location 1]
-      $iterm disconnect
-      $iterm connect $clone_net
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
     }
-    $clone setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $clone setPlacementStatus PLACED
-    incr clones
+    $gate setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $gate setPlacementStatus PLACED
+    incr group_index
   }
 }
 puts "cts: $clones clock gate clones"
@@ -205,21 +224,17 @@ estimate_parasitics -placement
 
 # Delay the cfg_clk root until its registers' mean arrival meets core_clk's at the slow corner, because the two
 # clocks are timed together and the tree builder balances each clock on its own
-# Each buffer is measured after it goes in, since the later ones drive a lighter load than the first.
+# The chain is measured after each batch of buffers, since the later ones drive a lighter load than the first.
 set core_mean [mean_clock_arrival core_clk slow]
 set cfg_mean [mean_clock_arrival cfg_clk slow]
 puts [format "cts: mean arrival core_clk %.1f ps, cfg_clk %.1f ps" $core_mean $cfg_mean]
 set delay_buffers 0
-while {$core_mean - $cfg_mean > 10.0 && $delay_buffers < 30} {
-  set cell BUFx2_ASAP7_75t_L
-  foreach {candidate delay} $::balance_delay_cells {
-    if {$delay <= $core_mean - $cfg_mean} {
-      set cell $candidate
-      break
-    }
+while {$core_mean - $cfg_mean > 10.0 && $delay_buffers < 40} {
+  set steps [expr {max(1, int(($core_mean - $cfg_mean) / $::balance_step_delay))}]
+  for {set step 0} {$step < $steps} {incr step} {
+    insert_buffer -net cfg_clk -buffer_cell $::balance_step_cell -buffer_name cfg_clk_delay_$delay_buffers
+    incr delay_buffers
   }
-  insert_buffer -net cfg_clk -buffer_cell $cell -buffer_name cfg_clk_delay_$delay_buffers
-  incr delay_buffers
   estimate_parasitics -placement
   set cfg_mean [mean_clock_arrival cfg_clk slow]
 }
