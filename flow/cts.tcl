@@ -206,15 +206,12 @@ dict for {iterm net_name} $macro_clock_nets {
 detailed_placement
 estimate_parasitics -placement
 
-# Balance core_clk's leaves on their slow-corner arrivals
+# Report the spread of core_clk's register arrivals at the slow corner
+# Padding the early leaves with buffers (flow/clock_balance.tcl) was tried on this tree: it raised the mean by 45 ps
+# and the latest arrival by 62 ps for 17 ps at the earliest, so the leaves are left as built.
 set_propagated_clock [all_clocks]
 source flow/clock_balance.tcl
-report_clock_spread core_clk "before balancing"
-set pads [balance_clock core_clk 8 10.0 0.95]
-puts "cts: $pads delay cells on core_clk leaves"
-detailed_placement
-estimate_parasitics -placement
-report_clock_spread core_clk "after balancing"
+report_clock_spread core_clk "after the tree"
 
 # Read the constraints again so that the port budgets count from the built tree
 set ::clock_tree_built 1
