@@ -244,6 +244,88 @@ Memory BIST
 Memory BIST runs at the core clock under register control, as the interface describes. BIST overwrites the
 memories. Apply a core reset before traffic resumes.
 
+Memory BIST simulation
+----------------------
+
+``make bist-sim`` runs the memory BIST on the final netlist (build/flow/final/waitara_rme.v) in Icarus Verilog,
+with the behavioural models of the three macros from models/. It depends on the flow's ``final`` target, so
+make first brings the final database up to date, and ``make -o final bist-sim`` takes the netlist as it stands.
+The testbench (tests/bist/bist_tb.v) takes these steps:
+
+1. It holds ``test_mode`` and ``scan_en`` at 0, as the mbist constraints do, keeps the streams idle, and asserts
+   both resets for 8 core cycles with the clocks running.
+2. It reads ``ID`` and polls ``STATUS`` until the core is ready. ``SESSION`` is left unwritten, so the streams
+   stay closed.
+3. It writes ``BIST_CONTROL`` with 0x3FFF0002 (select, every memory), checks ``STATUS[6]``, and then writes
+   0x3FFF0003 to start.
+4. It polls ``BIST_STATUS`` every 64 core cycles until done, and checks that busy was seen, that busy is clear
+   at the end and that ``IRQ_STATUS[5]`` is set.
+
+A monitor on each macro's pins counts the reads and writes while BIST is selected, and compares each word read
+with the word last written to that address. A memory passes when its bit of the failed mask is clear, the
+monitor saw the March C- number of accesses and no read mismatch, and every word written was all zeros or all
+ones.
+
+.. list-table:: Memories and their March C- accesses
+   :header-rows: 1
+
+   * - m
+     - Memory
+     - Macro instances
+     - Writes and reads, each
+   * - 0 to 3
+     - PR0 to PR3
+     - ``u_match/u_posted/g_bank[0..3].u_pr/u_macro``
+     - 1,280
+   * - 4, 5
+     - UK0, UK1
+     - ``u_match/u_unexp/g_bank[0..1].u_uk/u_macro``
+     - 1,280
+   * - 6, 8
+     - UD0 and UD1 wide half
+     - ``u_match/u_unexp/g_bank[0..1].u_ud_wide/u_macro``
+     - 1,280
+   * - 7, 9
+     - UD0 and UD1 narrow half
+     - ``u_match/u_unexp/g_bank[0..1].u_ud_narrow/u_macro``
+     - 1,280
+   * - 10, 11
+     - PG wide and narrow half
+     - ``u_get/u_pg_wide/u_macro``, ``u_get/u_pg_narrow/u_macro``
+     - 1,280
+   * - 12, 13
+     - CT0, CT1
+     - ``u_counter/g_bank[0..1].u_ct/u_macro``
+     - 640
+
+The run prints one line for each memory and a summary line that begins with ``BIST-SIM PASS`` or ``BIST-SIM
+FAIL``. It exits non-zero on any failure, and also when no verdict comes within 12,000 core cycles or within
+``BIST_TIMEOUT`` seconds (1,800 by default). ``BIST_BUILD`` sets the work folder, build/bist by default. On the
+netlist of run 019 (commit 7743c3b) every memory passes, BIST ends about 2,600 core cycles after its start, and
+scripts/bist_sim.sh takes 130 to 180 s on this machine, of which the compilation takes 11 to 15 s.
+
+The simulation has zero delay and reads no SDF, so it checks the BIST logic and its connections in the netlist,
+but not their timing. Timing in the mbist mode rests on sign-off's STA alone. ``make bist-sdf``
+(scripts/bist_sdf.tcl) writes SDF of the final database at SS and FF into build/bist/sdf, one corner a session,
+with the mbist constraints, parasitics extracted with the platform's rules, and no OCV derates. Icarus 13 cannot
+use it in reasonable time, because it looks up every instance by a linear search of the flat top module. In a
+trial on the start of the SS file, with its escaped names rewritten, it annotated 2,000 interconnect delays in
+61 s and 1,680 cells in 26 s, which puts the whole file (295,348 interconnect delays and 237,920 cells) at
+about 3.5 hours a corner. Its SDF reader also stops at the first conditional delay as OpenSTA writes it, splits
+escaped instance names at their dots, and found no path for 409 of those 2,000 interconnect delays.
+
+scripts/bist_models.py derives the cell models from the kit's RVT Verilog models, copies them for the L and SL
+cells, and removes their timing sections. The kit's clock gate model, a latch and an AND gate, is used as it
+is. Each flop's output is delayed by 10 ps, so that its fanout changes only after the clock edge has reached
+every flop through the zero-delay tree and its clock gates. Without that delay the first AXI4-Lite read is
+never answered.
+
+To see the run fail, put a stuck bit into one macro with ``BIST_STUCK=m:word:bit:value``. The script then
+builds a copy of that memory's model with the bit stuck, and a copy of the netlist in which only that macro
+uses it, both in the work folder. ``make bist-sim BIST_STUCK=6:90:77:1`` (bit 77 of word 90 of UD0's wide half
+stuck at 1) fails memory 6 alone, with the failed mask at 0x0040 and 3 read mismatches, one for each read of 0
+in March C-.
+
 Initiator and completion contracts
 ----------------------------------
 
