@@ -67,8 +67,7 @@ apply_grt_reserves
 global_route -congestion_iterations 30 -congestion_report_file build/flow/congestion_eco.rpt
 global_route -start_incremental
 
-# A buffer on each port net that meets a cell other than a buffer, since the chains were stitched to the scan ports
-# after the ports were buffered
+# Buffer each port net that still meets a cell other than a buffer
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -86,27 +85,6 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "eco: $port_buffers port buffers"
-
-# Delay each reset port to its synchronizers' reset pins, which miss removal in scan shift by 11 to 75 ps at SS:
-# there the port may change at the clock's mean arrival and these registers are clocked later. The delay cells
-# are chosen from the kit's delays at SS and FF so that removal gains at least 9 ps of margin and functional
-# recovery, 151 ps at SS for the core synchronizers, keeps at least 30.
-set reset_delays 0
-foreach {sync cells} {u_cfg_reset {HB4xp67 HB4xp67} u_core_reset_cfg {HB4xp67 HB1xp67} u_core_reset {HB2xp67}} {
-  set pins {}
-  foreach stage {stage1 stage2} {
-    set inst [$block findInst "${sync}\\/${stage}\$_DFF_PN0_"]
-    if {$inst eq "NULL"} { error "eco: no register ${sync}/${stage}" }
-    lappend pins [eco_pin [$inst findITerm RESETN]]
-  }
-  lassign [$inst getLocation] x y
-  foreach cell $cells {
-    eco_insert eco_reset_delay_${sync}_$reset_delays $x $y -buffer_cell ${cell}_ASAP7_75t_R -load_pins $pins \
-      -load_pins_on_diff_nets
-    incr reset_delays
-  }
-}
-puts "eco: $reset_delays reset delay cells"
 
 # Split clock leaves whose sinks spread over more than 70 um, half perimeter, into groups of nearby sinks, each
 # behind its own buffer at the group's centre, since the longest leaves break the clock slew limit

@@ -5,7 +5,7 @@ headers against the receives that the host has posted, keeps unmatched RTS as un
 match, and counts get completions against programmed thresholds that fire triggers. It is one flat ASAP7 block
 with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99,000 standard cells.
 
-![Routed and filled database, run 019](runs/img/waitara_rme.png)
+![Routed block, run 019: signal routing by layer and the SRAM macros (make layout-views LAYOUT_TAG=_019)](runs/img/routed_019.png)
 
 The design is **not signed off**. The RTL is frozen (see below), the testbench passes with its mutant and
 coverage bars, and the flow builds the whole block from an empty build folder to a GDS with no routing violation
@@ -105,10 +105,13 @@ Other targets:
 | `make model` | the Murphi models of the match rules and the match pipeline (about 3 minutes) |
 | `make reset-x` | four-state reset simulation in Icarus (18 s on commit 70deb17) |
 | `make synth floorplan place cts grt route final views` | the flow stages, each rebuilt when its inputs' content changes |
-| `make eco` | timing ECO on the routed database: repair (`eco_placed.odb`), then routing of the cleared nets (`eco.odb`); not yet read by `make final` |
+| `make eco` | timing ECO on the routed database: global route of every net, repair with the changed nets routed incrementally (`eco_placed.odb`), then detailed routing of those nets only (`eco.odb`); not yet read by `make final` |
 | `make ir-estimate` | static IR estimate on the placed database with the bump sources |
 | `make congestion-map`, `make ir-map` | the congestion map of the global-routed database; IR drop maps from the last sign-off run's voltages |
 | `make own-checks` | scan shift simulation, SLVT share, utilization and clock tree targets on the final database |
+| `make bist-sim` | memory BIST through all 14 macros on the final netlist with the macro models, zero delay (about 2.5 minutes); `BIST_STUCK=m:word:bit:value` puts a stuck bit into one macro |
+| `make check-views`, `make pin-order` | the port check across the hand-off views, and the pin order table doc/pin_order.rst |
+| `make layout-views` | pictures of the cells by unit, the power grid, the clock tree and the routed block (runs/img) |
 | `make signoff` | every stage to GDS and the views, then the whole sign-off run and the project's own checks |
 
 `make signoff` runs sign-off with `--record`, which writes the run's main figures to runs/signoff.csv (generated;
