@@ -7,9 +7,10 @@ read_sdc flow/flow.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Route in detail on eight threads, a fixed count so that runs repeat exactly
-set_thread_count 8
-puts "route: detailed route on 8 threads"
+# Route in detail on twelve threads, a fixed count so that runs repeat exactly; the memory follows the design, not
+# the thread count (run 022)
+set_thread_count 12
+puts "route: detailed route on 12 threads"
 
 # The router's passes are capped at 30 of its 64, so that a run fits in a session; what is left shows in the report
 detailed_route -droute_end_iter 30 -output_drc build/flow/route_drc.rpt -verbose 1
