@@ -69,7 +69,7 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=wrap",
-      "+test=workload",
+      "+test=workload +mix=virus",
       "+test=latency"
     ]
   },

@@ -1153,7 +1153,7 @@ Verification plan
 
 The testbench is self-checking against a transaction-level reference model written from this page and the
 interface. It runs on the RTL and on the netlists through ``signoff``. Its runs, chosen by ``+test=NAME``, are the
-following.
+following. Directed cases 1 to 4 are described in tests/cases/directed_cases.txt.
 
 .. list-table::
    :header-rows: 1
@@ -1167,7 +1167,7 @@ following.
      - an RTS and a receive of one key at every admission distance from 0 to 8 cycles, in both orders
    * - ``tables``
      - PR ways and CAM filling, 13 receives of one key, return mode and ``RETURN_ACK``, queue visibility, occupancy
-       skip, wildcard walk
+       skip in every context bucket, wildcard walk in every ninth bucket and in bucket 61
    * - ``tables``
      - blocked counts, ``retry`` and ``first``, resend order, shared buckets, saturation
    * - ``completions``
@@ -1176,16 +1176,25 @@ following.
    * - ``registers``
      - all registers, strobes, unmapped addresses, counter accesses at each offset against full-rate completions
    * - ``ecc``
-     - single and double errors injected into each of the 14 memories in the cycle it is used, logs and counts
+     - single and double errors injected into each of the 14 memories in the cycle it is used, logs and counts;
+       a PR and a UK entry freed by the lookup that reads its uncorrectable word and taken by the operation right
+       behind it (case 1); two receives of one key meeting uncorrectable descriptors back to back (case 2); three
+       such receives admitted again while a walk drains the UK queue (case 3)
    * - ``bist``
-     - March C- on each memory, with a stuck bit forced in the macro model found and named
+     - March C- on all 14 memories and on one alone, ``BIST_STATUS`` busy and done, a clear failed mask, the
+       interrupt. The bench reaches no macro model, so no failing memory is tested here. ``make bist-sim`` with
+       ``BIST_STUCK`` does that on the final netlist (*Waitara-RME integration notes*).
    * - ``reset_core`` and ``reset_cfg``
-     - the reset tests below, and the session after a core reset
+     - the reset tests below, the session after a core reset, and the release of a core reset edge by edge in both
+       ``cfg_clk`` phases against the edges given in *Waitara-RME interface* (case 4)
    * - ``wrap``
      - both number counters preset near 2^40, order across the wrap, the order window log
-   * - ``workload``
-     - the sustained workload with wildcard receives, printing ``FIGURE match_ops_pct`` and ``FIGURE cpl_ops_pct``,
-       and the activity for the virus power
+   * - ``workload`` with ``+mix=virus``
+     - the power virus below, printing ``FIGURE match_ops_pct``, ``FIGURE cpl_ops_pct`` and a busy share for each
+       macro. It is the sign-off workload.
+   * - ``workload`` alone
+     - the sustained workload with wildcard receives and the same two throughput figures, run by hand. ``signoff``
+       takes at most twelve runs, and this one is not among them.
    * - ``latency``
      - ``FIGURE rts_get_latency_cycles``, the worst uncontended case from port to port
 
@@ -1194,19 +1203,74 @@ Each reset is applied alone and both together, at the minimum length of 3 cycles
 random start state, in mid-traffic, and in each cycle of an AXI4-Lite transfer between the clocks. After each
 reset an access is made in the first cycle in which it can be accepted.
 
-Mutants and coverage meet their bars (26 of 30 and 19 of 20 in control logic, 99.9% of lines and 99.5% of
-branches). What is left:
+Power virus
+~~~~~~~~~~~
 
-* The BIST drain counter (``BIST_STATUS.done`` one cycle before the last compare is merged) shows only with a
-  faulty macro, which the bench can't make.
-* ``test_mode`` stuck at 1 in ``u_core_reset_cfg`` releases the slave's view of the core reset two ``cfg_clk``
-  edges early, which the readies' dependence on ``core_ready`` hides at the ports.
-* ``drain_left_q`` during the search drain, and its branch, acts only if the UK queue misses a drain cycle while
-  draining. It is believed unreachable, but no proof was made.
-* ``m4_walk`` stuck at 1 in the UD bank select changes only the UD address of idle cycles.
-* The occupancy load of context bucket 61 is not searched, because a search of every bucket would take 8 s of
-  simulation. Every bucket's skip is checked.
-* The ``RETURN`` count's saturation at 65,535 receives is not reached.
+The power and IR checks of ``signoff`` take their activity from the run whose name contains ``workload``, which
+is ``test=workload,mix=virus``. In that run both input streams present a beat in every cycle, and ``cpl``
+carries a completion in every cycle. Every RTS has a new random key and is stored, and every receive takes the
+oldest stored RTS. A take costs a UK read, a UD write and a UD read, where a posted receive would cost a single PR
+write, so no receive is posted. 256 RTS are stored before the receives start, and with that many stored, 44% of
+the inserts find UK0 taken at their index and go to UK1. Each get receives two completions, and the last ones
+come in alternate cycles and alternate between counters of CT0 and CT1.
+
+The bench does not see the macro pins, so it counts the accesses that this page gives each operation seen at the
+ports: a read of all four PR banks for each RTS, a read of both UK banks for each exact receive, a UK and a UD
+write for each stored RTS, a UD read for each take, a PR write for each posted receive, a PG write for each GET, a
+PG read for each re-issue, and a CT read in C2 and a CT write in C5 for each counted completion. A PR, UK, UD or PG
+macro is never read and written in one cycle, and for CT0 and CT1 the cycles with a read or a write are counted
+once. The shares below come from the 6,000-cycle window of that run, in ``signoff run signoff/waitara_rme.toml
+--only lock,design,bench,coverage,mutants`` on the RTL of commit bec7a7a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Busy share
+     - Why not busier
+   * - PR0 to PR3
+     - 50% each
+     - A bank is read by every RTS lookup and written only for a posted receive. Admission alternates between the
+       two streams, so lookups fill every other cycle, and this mix posts no receive.
+   * - UK0, UK1
+     - 78%, 72%
+     - A bank is read by every exact receive, in every other cycle, and written in the cycles between by the
+       stored RTS that land in it. The two banks share those inserts, since an RTS goes to UK1 only when UK0 is
+       taken at its index.
+   * - UD0, UD1 (each half)
+     - 56%, 44%
+     - UD serves the one operation in M5, so the two banks together are busy in at most every cycle, which this
+       mix reaches. A stored RTS writes and a take reads the bank of its UK entry.
+   * - PG, both halves
+     - 50% each
+     - PG is written once for each GET, and a GET pairs one RTS with one receive, so in at most every other cycle.
+       It is read only for a re-issue, which needs a ``get`` beat of its own, and here every cycle's beat carries
+       an ACCEPT or a GET.
+   * - CT0, CT1
+     - 51%, 49%
+     - A counted completion reads its counter word in C2 and writes it in C5, and at most one completion is
+       counted for each GET. The two register files together are therefore busy in at most every cycle, which
+       this mix reaches.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+The run named above caught 27 of 30 mutants and 20 of 20 in control logic, and covered 100% of lines and 99.8%
+of branches (629 of 630), against bars of 85%, 70% and 90%. Case 3 reaches the drain counter's branch for a cycle
+without a drain, which was believed unreachable, and catches the mutant in it. What is left:
+
+* The BIST drain counter with bit 0 stuck at 1 raises ``BIST_STATUS.done`` one cycle early, before the last
+  compare is merged. It shows only with a faulty macro, which the bench can't make through the ports, or against
+  an exact BIST length, which this page gives only as about 2,600 cycles.
+* ``test_mode`` stuck at 1 in ``u_core_reset_cfg`` lets the slave see the core reset end with the pin rather than
+  two ``cfg_clk`` edges later. After a core reset of the allowed length no port shows it. In those two edges the
+  core's ready flag is still low, an access that was waiting has been answered by the reset, and the phase toggle
+  restarts with the same parity. Case 4, which follows the readies edge by edge, therefore passes with it.
+* ``m4_walk`` stuck at 1 in the UD bank select changes the UD address only in cycles in which no UD macro is
+  enabled, and no port shows it.
+* The occupancy load of a context bucket is checked by a search in 9 of the 64 buckets. A search costs 512
+  cycles, and searching every bucket would add about 7 s of simulation. Every bucket's skip is checked.
+* The ``RETURN`` count's saturation at 65,535 receives is not reached. It is the one branch that coverage misses.
 
 The project's own scripts cover what ``signoff`` does not measure.
 

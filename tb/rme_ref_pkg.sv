@@ -188,6 +188,8 @@ package rme_ref_pkg;
     int               latency;
     int               pr_inserts;
     int               uk_inserts;
+    longint           access [MEMORIES];
+    bit               ct_busy [2][longint];
 
     function new(int entries);
       cam_size = entries;
@@ -226,6 +228,9 @@ package rme_ref_pkg;
       cpl_error = '0;
       pr_inserts = 0;
       uk_inserts = 0;
+      foreach (access[m]) access[m] = 0;
+      ct_busy[0].delete();
+      ct_busy[1].delete();
     endfunction
 
     // Sequence numbers
@@ -264,6 +269,39 @@ package rme_ref_pkg;
     function bit older(bit old_a, longint unsigned seq_a, bit old_b, longint unsigned seq_b);
       if (old_a != old_b) return old_a;
       return seq_a < seq_b;
+    endfunction
+
+    // Count the macro accesses that the architecture gives each operation. Both halves of a UD or
+    // PG word are read and written together.
+    function void touch_ud(int u);
+      access[6 + 2 * u]++;
+      access[7 + 2 * u]++;
+    endfunction
+
+    function void touch_pg();
+      access[10]++;
+      access[11]++;
+    endfunction
+
+    // Free the entries whose words an operation reads as uncorrectable
+    function void free_bad_pr(logic [63:0] key);
+      for (int b = 0; b < 4; b++) begin
+        int i = pr_index(key, b);
+        if (pr[b][i].valid && pr[b][i].bad) begin
+          pr[b][i].valid = 0;
+          irq_events[0]++;
+        end
+      end
+    endfunction
+
+    function void free_bad_uk(logic [63:0] key);
+      for (int u = 0; u < 2; u++) begin
+        int i = uk_index(key, u);
+        if (uk[u][i].valid && uk[u][i].bad_key) begin
+          uk[u][i].valid = 0;
+          irq_events[0]++;
+        end
+      end
     endfunction
 
     // Expected get beats
@@ -331,6 +369,8 @@ package rme_ref_pkg;
       rcv_entry_t taken;
       number = take_arrival_seq(mark_old);
       lookups++;
+      for (int b = 0; b < 4; b++) access[b]++;
+      free_bad_pr(rts.key);
 
       // Check the blocked count
       if (blocked != 0 && !rts.first) begin
@@ -384,6 +424,8 @@ package rme_ref_pkg;
           uk[u][i].old = mark_old;
           uk[u][i].id = next_id;
           uk_inserts++;
+          access[4 + u]++;
+          touch_ud(u);
           uk[u][i].bad_key = inject[4 + u] == 2;
           uk[u][i].bad_desc = inject[6 + 2 * u] == 2 || inject[7 + 2 * u] == 2;
           inject[4 + u] = 0;
@@ -408,6 +450,11 @@ package rme_ref_pkg;
       number = take_post_seq(mark_old);
       posts++;
       if (return_mode) begin
+        if (!rcv.any_source && !rcv.any_tag) begin
+          access[4]++;
+          access[5]++;
+          free_bad_uk(rcv.key);
+        end
         if (return_count < 65535) return_count++;
         return;
       end
@@ -421,6 +468,11 @@ package rme_ref_pkg;
       bit best_old = 0;
       longint unsigned best_seq = 0;
       uk_entry_t taken;
+      if (!is_wild) begin
+        access[4]++;
+        access[5]++;
+        free_bad_uk(rcv.key);
+      end
 
       // Search unexpected RTS
       for (int u = 0; u < 2; u++) begin
@@ -439,6 +491,7 @@ package rme_ref_pkg;
       if (best_bank >= 0) begin
         taken = uk[best_bank][best_slot];
         uk[best_bank][best_slot].valid = 0;
+        touch_ud(best_bank);
         if (taken.bad_desc) begin
           expect_answer(TYPE_REJECT, taken.rts, now, 1);
           irq_events[0]++;
@@ -457,6 +510,7 @@ package rme_ref_pkg;
             pr[b][i] = '{1, inject[b] == 2, rcv.key, 0, 0, rcv.handle, rcv.counter, number, mark_old};
             inject[b] = 0;
             pr_inserts++;
+            access[b]++;
             return;
           end
         end
@@ -574,6 +628,7 @@ package rme_ref_pkg;
         inject[10] = 0;
         inject[11] = 0;
         gets_armed++;
+        touch_pg();
       end
       if (beat.kind == TYPE_GET && beat.reissue) begin
         if (beat.generation != pg[beat.index].generation) begin
@@ -623,6 +678,7 @@ package rme_ref_pkg;
         end
         pg[i].reissued = 1;
         pg[i].generation++;
+        touch_pg();
         if (pg[i].bad) begin
           pg[i].armed = 0;
           irq_events[0]++;
@@ -647,6 +703,10 @@ package rme_ref_pkg;
       if (cpl.last) begin
         pg[i].armed = 0;
         count_up(pg[i].counter);
+
+        // Read in C2 and written at the end of C5, counted from the handshake edge
+        ct_busy[pg[i].counter[7]][now + 2] = 1;
+        ct_busy[pg[i].counter[7]][now + 5] = 1;
       end
     endfunction
 

@@ -394,6 +394,55 @@ module waitara_rme_tb;
     wild_pending.delete();
   endfunction
 
+  // Power virus traffic. Every RTS is stored and every receive takes a stored RTS, since a take costs
+  // a UK read, a UD write and a UD read where a posted receive costs one PR write.
+  typedef struct {
+    logic [63:0] key;
+    logic [15:0] handle;
+  } stored_t;
+
+  bit      virus_on = 0;
+  bit      virus_take = 0;
+  bit      virus_ct_bank = 0;
+  stored_t virus_stored [$];
+
+  function automatic bit virus_pick_rts(output rts_t r);
+    for (int tries = 0; tries < 64; tries++) begin
+      logic [63:0] key = exact_key();
+      int i0 = uk_index(key, 0);
+      int i1 = uk_index(key, 1);
+      bit free0 = !model.uk[0][i0].valid && !stamped(uk_look_stamp[0][i0]);
+      bit free1 = !model.uk[1][i1].valid && !stamped(uk_look_stamp[1][i1]);
+      if (stamped(uk_remove_stamp[0][i0]) || stamped(uk_remove_stamp[1][i1])) continue;
+      if (!(free0 || free1)) continue;
+      uk_look_stamp[0][i0] = cycle;
+      uk_look_stamp[1][i1] = cycle;
+      r = make_rts(key);
+      rts_fire_cycle.delete(r.handle);
+      virus_stored.push_back('{key, r.handle});
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Take the oldest stored RTS whose ACCEPT has settled and whose ways no new RTS is aiming at
+  function automatic bit virus_pick_rcv(output rcv_t v);
+    int limit = virus_stored.size() < 32 ? virus_stored.size() : 32;
+    for (int k = 0; k < limit; k++) begin
+      stored_t p = virus_stored[k];
+      int i0 = uk_index(p.key, 0);
+      int i1 = uk_index(p.key, 1);
+      if (!rts_fire_cycle.exists(p.handle) || !settled(rts_fire_cycle[p.handle])) continue;
+      if (stamped(uk_look_stamp[0][i0]) || stamped(uk_look_stamp[1][i1])) continue;
+      uk_remove_stamp[0][i0] = cycle;
+      uk_remove_stamp[1][i1] = cycle;
+      virus_stored.delete(k);
+      v = make_rcv(p.key, 8'($urandom));
+      return 1;
+    end
+    return 0;
+  endfunction
+
   // Completion source for armed gets
   function automatic int cpl_backlog();
     int sum = 0;
@@ -424,6 +473,36 @@ module waitara_rme_tb;
     end
     active[k].remaining--;
     if (active[k].remaining == 0) active.delete(k);
+    return 1;
+  endfunction
+
+  // Send a completion in every cycle. Last completions go in alternate cycles, alternating between
+  // counters in CT0 and CT1, so that each register file is read and written in different cycles.
+  // First segments fill the cycles between. A further segment fills a cycle with nothing else due, and
+  // a last completion waits while fewer than VIRUS_BACKLOG gets are open, so that the stream never runs dry.
+  localparam int VIRUS_BACKLOG = 16;
+
+  function automatic bit virus_pick_cpl(output cpl_t c);
+    int limit = active.size() < 32 ? active.size() : 32;
+    int pick = -1;
+    bit last_slot = cycle[0] && active.size() > VIRUS_BACKLOG;
+    if (active.size() == 0) return 0;
+    for (int k = 0; k < limit && pick < 0; k++)
+      if (last_slot && active[k].remaining == 1 && model.pg[active[k].index].counter[7] == virus_ct_bank) pick = k;
+    for (int k = 0; k < limit && pick < 0; k++)
+      if (last_slot ? active[k].remaining == 1 : active[k].remaining > 1) pick = k;
+    if (pick < 0) begin
+      c = make_cpl(active[0].index, active[0].generation, model.session, 0, 0);
+      return 1;
+    end
+    if (active[pick].remaining == 1) begin
+      c = make_cpl(active[pick].index, active[pick].generation, model.session, 0, 1);
+      virus_ct_bank = !model.pg[active[pick].index].counter[7];
+      active.delete(pick);
+    end else begin
+      c = make_cpl(active[pick].index, active[pick].generation, model.session, 0, 0);
+      active[pick].remaining--;
+    end
     return 1;
   endfunction
 
@@ -562,6 +641,7 @@ module waitara_rme_tb;
 
     if (!rts_busy) begin
       if (gen_on && rts_queue.size() == 0 && !chance(rts_gap_pct) && gen_pick_rts(r)) send_rts(r);
+      if (virus_on && rts_queue.size() == 0 && virus_pick_rts(r)) send_rts(r);
       if (rts_queue.size() > 0 && cycle >= rts_not_before[0] && !chance(rts_gap_pct)) begin
         rts_tdata = rts_queue[0];
         rts_tvalid = 1;
@@ -573,6 +653,7 @@ module waitara_rme_tb;
     end
     if (!rcv_busy) begin
       if (gen_on && rcv_queue.size() == 0 && !chance(rcv_gap_pct) && gen_pick_rcv(v)) send_rcv(v);
+      if (virus_take && rcv_queue.size() == 0 && virus_pick_rcv(v)) send_rcv(v);
       if (rcv_queue.size() > 0 && cycle >= rcv_not_before[0] && !chance(rcv_gap_pct)) begin
         rcv_tdata = rcv_queue[0];
         rcv_tvalid = 1;
@@ -583,7 +664,7 @@ module waitara_rme_tb;
       end
     end
     if (!cpl_busy) begin
-      if (auto_cpl && cpl_queue.size() == 0 && !chance(cpl_gap_pct) && auto_pick_cpl(c)) send_cpl(c);
+      if (auto_cpl && cpl_queue.size() == 0 && !chance(cpl_gap_pct) && (virus_on ? virus_pick_cpl(c) : auto_pick_cpl(c))) send_cpl(c);
       if (cpl_queue.size() > 0 && cycle >= cpl_not_before[0] && !chance(cpl_gap_pct)) begin
         cpl_tdata = cpl_queue[0];
         cpl_tvalid = 1;
@@ -1767,16 +1848,16 @@ module waitara_rme_tb;
   endtask
 
   // Check the occupancy of each context bucket. Five RTS are stored and taken, and a wildcard must
-  // then skip the search. A search costs 512 cycles, so only every ninth bucket also has a wildcard
-  // take one of the five by searching.
+  // then skip the search. A search costs 512 cycles, so only every ninth bucket and bucket 61 also
+  // have a wildcard take one of the five by searching.
   task automatic occupancy_buckets();
     if (model.uk_used() != 0) fail("occupancy: unexpected store not empty");
-    note("occupancy of every context bucket, search in every ninth, skip once emptied");
+    note("occupancy of every context bucket, search in every ninth and in 61, skip once emptied");
     auto_cpl = 1;
     cpl_segments = 1;
     for (int c = 0; c < 64; c++) begin
       logic [11:0] context_id = {6'($urandom), 6'(c)};
-      bit search = c % 9 == 0;
+      bit search = c % 9 == 0 || c == 61;
       rts_t s [5];
       rcv_t w;
       rcv_t empty;
@@ -2645,13 +2726,18 @@ module waitara_rme_tb;
     if (data[15:0] == 0 || data[31:16] != 0) fail($sformatf("search: ECC_COUNT[5] %h", data));
     reg_check(ADDR_ECC_ERROR + 16'(4 * 5), 32'h8000_0000, 32'h0, "search: no uncorrectable word in UK1");
     check_irq(6'h01, "search: uncorrectable word");
+
+    // Free the entry that the search left taken, since every later walk would read it again
+    send_rcv(make_rcv(older, 84));
+    wait_quiet(400, "search: exact receive frees the uncorrectable entry");
+    send_rts(make_rts(older));
+    wait_quiet(400, "search: RTS takes the receive posted beside the freed entry");
     for (int m = 4; m < 6; m++) begin
       reg_write(ADDR_ECC_COUNT + 16'(4 * m), 32'h0);
       reg_write(ADDR_ECC_ERROR + 16'(4 * m), 32'h0);
     end
     reg_write(ADDR_IRQ_STATUS, 32'h1);
-    send_cpl(make_cpl(get_log[find_get(s_younger.handle)].beat.index, get_log[find_get(s_younger.handle)].beat.generation, model.session, 0, 1));
-    wait_quiet(400, "search: completion");
+    complete_all("search: completions");
   endtask
 
   // Repost a receive after an uncorrectable descriptor while a wildcard searches. The reposted
@@ -2688,6 +2774,200 @@ module waitara_rme_tb;
     complete_all("repost: completions");
   endtask
 
+  // Clear the logs of one memory after a case
+  task automatic ecc_clear(int m);
+    reg_write(ADDR_ECC_COUNT + 16'(4 * m), 32'h0);
+    reg_write(ADDR_ECC_ERROR + 16'(4 * m), 32'h0);
+  endtask
+
+  task automatic ecc_check_error(int m, logic [7:0] address, string what);
+    logic [31:0] data;
+    reg_read(ADDR_ECC_ERROR + 16'(4 * m), data);
+    if (!data[31] || data[7:0] != address || data[15:8] == 0)
+      fail($sformatf("%s: ECC_ERROR[%0d] %h, expected address %h", what, m, data, address));
+  endtask
+
+  // An uncorrectable PR or UK word frees its entry at the first lookup that reads it, and the operation
+  // right behind that lookup may insert there. A single flip armed for the same memory shows where the
+  // insert went, since the write that takes it disarms INJECT.
+  task automatic ecc_free_ways();
+    logic [7:0] pr_at = 8'($urandom);
+    logic [7:0] uk_at = 8'($urandom);
+    logic [63:0] pr_held = key_at_pr(0, pr_at, exact_key());
+    logic [63:0] uk_held = key_at_uk(0, uk_at, exact_key());
+    rts_t probe [2];
+    rcv_t reuse;
+    rts_t taker;
+    rts_t lost;
+    rcv_t probe_rcv;
+    rts_t reuse_rts;
+    rcv_t taker_rcv;
+    rcv_t lost_rcv;
+    rts_t late;
+    logic [31:0] data;
+
+    note("uncorrectable PR word freed by the RTS that reads it, way taken by the next receive");
+    inject(0, 1);
+    send_rcv(make_rcv(pr_held, 88));
+    wait_quiet(400, "free ways: receive with a double flip in PR0");
+    inject(0, 0);
+    probe[0] = make_rts(key_at_pr(0, pr_at, exact_key()));
+    probe[1] = make_rts(key_at_pr(0, pr_at, exact_key()));
+    reuse = make_rcv(key_at_pr(0, pr_at, exact_key()), 88);
+    send_rts(probe[0], cycle + 6);
+    send_rcv(reuse, cycle + 7);
+    send_rts(probe[1], cycle + 8);
+    wait_quiet(400, "free ways: PR lookups");
+    if (rcv_fire_cycle[reuse.handle] - rts_fire_cycle[probe[0].handle] != 1) fail("free ways: receive not one cycle behind the RTS");
+    foreach (probe[k]) if (find_beat(TYPE_ACCEPT, probe[k].handle) < 0) fail("free ways: RTS beside the freed PR entry not stored");
+    reg_check(ADDR_INJECT, 32'h8000_0000, 32'h0, "free ways: receive written into the freed PR0 way");
+    reg_check(ADDR_ECC_COUNT, 32'hffff_0000, 32'h0001_0000, "free ways: PR0 word reported once");
+    ecc_check_error(0, pr_at, "free ways: PR0");
+    check_irq(6'h01, "free ways: PR0");
+
+    // Take the receive in the reused way, and show that the freed receive is gone
+    taker = make_rts(reuse.key);
+    lost = make_rts(pr_held);
+    send_rts(taker);
+    send_rts(lost);
+    wait_quiet(400, "free ways: PR0 way taken");
+    expect_pair(taker, reuse, "free ways: receive in the reused PR0 way");
+    if (find_beat(TYPE_ACCEPT, lost.handle) < 0) fail("free ways: an RTS found the receive of the freed PR entry");
+    reg_read(ADDR_ECC_COUNT, data);
+    if (data[31:16] != 1 || data[15:0] == 0) fail($sformatf("free ways: ECC_COUNT[0] %h after the corrected read", data));
+    ecc_clear(0);
+
+    note("uncorrectable UK word freed by the exact receive that reads it, way taken by the next RTS");
+    inject(4, 1);
+    send_rts(make_rts(uk_held));
+    wait_quiet(400, "free ways: RTS with a double flip in UK0");
+    inject(4, 0);
+    probe_rcv = make_rcv(key_at_uk(0, uk_at, exact_key()), 88);
+    reuse_rts = make_rts(key_at_uk(0, uk_at, exact_key()));
+    send_rcv(probe_rcv, cycle + 6);
+    send_rts(reuse_rts, cycle + 7);
+    wait_quiet(400, "free ways: UK lookup");
+    if (rts_fire_cycle[reuse_rts.handle] - rcv_fire_cycle[probe_rcv.handle] != 1) fail("free ways: RTS not one cycle behind the receive");
+    if (find_beat(TYPE_ACCEPT, reuse_rts.handle) < 0) fail("free ways: RTS behind the freed UK entry not stored");
+    reg_check(ADDR_INJECT, 32'h8000_0000, 32'h0, "free ways: RTS written into the freed UK0 way");
+    reg_check(ADDR_ECC_COUNT + 16'h10, 32'hffff_0000, 32'h0001_0000, "free ways: UK0 word reported once");
+    ecc_check_error(4, uk_at, "free ways: UK0");
+
+    // Take the RTS in the reused way. The receive of the freed RTS's key is posted, and a new RTS takes it.
+    taker_rcv = make_rcv(reuse_rts.key, 88);
+    lost_rcv = make_rcv(uk_held, 88);
+    send_rcv(taker_rcv);
+    send_rcv(lost_rcv);
+    wait_quiet(400, "free ways: UK0 way taken");
+    expect_pair(reuse_rts, taker_rcv, "free ways: RTS in the reused UK0 way");
+    late = make_rts(uk_held);
+    send_rts(late);
+    wait_quiet(400, "free ways: RTS of the freed entry's key");
+    expect_pair(late, lost_rcv, "free ways: receive behind the freed UK entry");
+
+    // Clean up
+    send_rts(make_rts(probe_rcv.key));
+    foreach (probe[k]) send_rcv(make_rcv(probe[k].key, 88));
+    send_rcv(make_rcv(pr_held, 88));
+    wait_quiet(400, "free ways: cleanup");
+    ecc_clear(4);
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    complete_all("free ways: completions");
+  endtask
+
+  // Two receives of one key meet uncorrectable descriptors back to back, the second while the first
+  // waits to be admitted again. Neither is returned, and both are posted with their own numbers.
+  task automatic ecc_two_reposts();
+    logic [63:0] key = exact_key();
+    rts_t x [2];
+    rcv_t r [2];
+    rts_t a [2];
+
+    note("second receive meets an uncorrectable descriptor while the first waits to be admitted again");
+    x[0] = make_rts(key);
+    x[1] = make_rts(key);
+    inject(6, 1);
+    send_rts(x[0]);
+    wait_quiet(400, "two reposts: X0 with a double flip in UD0");
+    inject(8, 1);
+    send_rts(x[1]);
+    wait_quiet(400, "two reposts: X1 with a double flip in UD1");
+    if (!model.uk[0][uk_index(key, 0)].valid || !model.uk[1][uk_index(key, 1)].valid) fail("two reposts: X0 and X1 not in both ways");
+    reg_write(ADDR_IRQ_STATUS, 32'h3f);
+    foreach (r[k]) begin
+      r[k] = make_rcv(key, 87);
+      send_rcv(r[k]);
+    end
+    wait_quiet(1000, "two reposts");
+    if (rcv_fire_cycle[r[1].handle] - rcv_fire_cycle[r[0].handle] != 1) fail("two reposts: receives not back to back");
+    foreach (x[k]) begin
+      if (find_beat(TYPE_REJECT, x[k].handle) < 0) fail($sformatf("two reposts: no REJECT for X%0d", k));
+      if (find_get(x[k].handle) >= 0) fail($sformatf("two reposts: GET for X%0d", k));
+    end
+    reg_check(ADDR_STATUS, 32'h4, 32'h0, "two reposts: no return mode");
+    reg_check(ADDR_RETURN, 32'hffff_ffff, 32'h0, "two reposts: nothing returned");
+    reg_check(ADDR_IRQ_STATUS, 32'h5, 32'h1, "two reposts: uncorrectable word, no receive returned");
+    ecc_check_error(6, uk_index(key, 0), "two reposts: UD0");
+    ecc_check_error(8, uk_index(key, 1), "two reposts: UD1");
+
+    // Both receives are posted, oldest number first
+    foreach (a[k]) begin
+      a[k] = make_rts(key);
+      send_rts(a[k]);
+    end
+    wait_quiet(400, "two reposts: RTS take the reposted receives");
+    foreach (a[k]) expect_pair(a[k], r[k], $sformatf("two reposts: receive %0d", k));
+    ecc_clear(6);
+    ecc_clear(8);
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    complete_all("two reposts: completions");
+  endtask
+
+  // Three receives meet uncorrectable descriptors back to back, and two RTS and a wildcard receive
+  // follow at once. The wildcard starts its walk while both inserts wait in the UK queue, and the
+  // three receives admitted again keep them there until the drain has begun. The walk must still see
+  // the second insert, which sits at the first entry it reads.
+  task automatic ecc_walk_drain();
+    logic [11:0] context_id = wild_context();
+    logic [63:0] keys [3];
+    rts_t x [3];
+    rcv_t r [3];
+    rts_t y = make_rts(exact_key());
+    rts_t v = make_rts(key_at_uk(0, 8'h00, {context_id, 20'($urandom), 32'($urandom)}));
+    rcv_t w = make_rcv({context_id, 20'h00000, 32'h0000_0000}, 86, 1, 1);
+    longint base;
+
+    note("three receives admitted again while a walk drains the UK queue");
+    if (model.uk[0][0].valid) fail("walk drain: UK0 entry 0 taken");
+    foreach (x[k]) begin
+      keys[k] = exact_key();
+      x[k] = make_rts(keys[k]);
+      r[k] = make_rcv(keys[k], 86);
+      inject(6, 1);
+      send_rts(x[k]);
+      wait_quiet(400, "walk drain: RTS with a bad descriptor");
+    end
+    base = cycle + 6;
+    foreach (r[k]) send_rcv(r[k], base + k);
+    send_rts(y, base + 3);
+    send_rts(v, base + 4);
+    send_rcv(w, base + 5);
+    wait_quiet(3000, "walk drain");
+    if (rcv_fire_cycle[w.handle] - rcv_fire_cycle[r[0].handle] != 5 || rts_fire_cycle[v.handle] - rts_fire_cycle[y.handle] != 1)
+      fail("walk drain: beats not taken on consecutive cycles");
+    foreach (x[k]) if (find_beat(TYPE_REJECT, x[k].handle) < 0) fail($sformatf("walk drain: no REJECT for X%0d", k));
+    if (find_beat(TYPE_ACCEPT, y.handle) < 0) fail("walk drain: RTS ahead of the walk not stored");
+    expect_pair(v, w, "walk drain: wildcard takes the RTS inserted just before it");
+
+    // Clean up
+    send_rcv(make_rcv(y.key, 86));
+    foreach (keys[k]) send_rts(make_rts(keys[k]));
+    wait_quiet(400, "walk drain: cleanup");
+    ecc_clear(6);
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    complete_all("walk drain: completions");
+  endtask
+
   task automatic test_ecc();
     armed_t g [$];
     logic [63:0] key;
@@ -2698,6 +2978,9 @@ module waitara_rme_tb;
     setup_triggers();
     ecc_search_repost();
     ecc_search();
+    ecc_free_ways();
+    ecc_two_reposts();
+    ecc_walk_drain();
     for (int pass = 0; pass < 2; pass++) begin
       bit double_flip = pass;
       string flip = double_flip ? "double" : "single";
@@ -2839,6 +3122,54 @@ module waitara_rme_tb;
     run_traffic(600, 0, 100);
   endtask
 
+  // Follow the release of a core reset edge by edge, once with edge 1 (the first core_clk edge after
+  // core_rst_n rises) on a cfg_clk edge and once between two. The SESSION write is presented at once.
+  // Each edge is judged by what it launched, sampled in the middle of the following cycle.
+  task automatic core_release_edges();
+    for (int phase = 0; phase < 2; phase++) begin
+      int ready_edge = -1;
+      int taken_edge = -1;
+      int open_edge = -1;
+      int ready_want = phase ? 133 : 132;
+      string where = phase ? "on" : "off";
+      int resp;
+
+      // Hold the reset three core cycles, or four to put edge 1 on the wanted phase
+      @(negedge core_clk);
+      core_reset_assert();
+      repeat (3) @(negedge core_clk);
+      if ((cfg_clk == 0) != phase) @(negedge core_clk);
+      core_reset_release();
+      note($sformatf("core reset released with edge 1 %s a cfg_clk edge", where));
+      session_number = session_number + 8'h13;
+      fork
+        axi_write(ADDR_SESSION, {24'h0, session_number}, 4'hf, resp);
+        while (open_edge < 0) begin
+          int at;
+          @(negedge core_clk);
+          at = int'(cycle - core_release_cycle);
+          if (ready_edge < 0 && (cfg_awready || cfg_wready || cfg_arready)) begin
+            ready_edge = at;
+            if (!(cfg_awready && cfg_wready && cfg_arready)) fail("AXI4-Lite readies did not rise on one edge");
+          end
+          if (taken_edge < 0 && cfg_clk == 0 && cfg_awvalid && cfg_awready && cfg_wvalid && cfg_wready) taken_edge = at + 1;
+          if (rts_tready || rcv_tready || cpl_tready) begin
+            open_edge = at;
+            if (!(rts_tready && rcv_tready && cpl_tready)) fail("stream readies did not rise on one edge");
+          end
+          if (at > 200) fail("streams not open 200 edges after the core reset");
+        end
+      join
+      note($sformatf("AXI4-Lite readies from edge %0d, SESSION taken on edge %0d, streams open from edge %0d", ready_edge,
+                     taken_edge, open_edge));
+      if (resp != 0) fail($sformatf("SESSION write after the release answered %0d", resp));
+      if (ready_edge != ready_want) fail($sformatf("AXI4-Lite readies high from edge %0d, expected %0d", ready_edge, ready_want));
+      if (taken_edge != ready_want + 2) fail($sformatf("SESSION taken on edge %0d, expected %0d", taken_edge, ready_want + 2));
+      if (open_edge != taken_edge + 6) fail($sformatf("streams open from edge %0d, expected %0d", open_edge, taken_edge + 6));
+      reg_check(ADDR_STATUS, 32'h3, 32'h3, "core ready and session valid after the release");
+    end
+  endtask
+
   // Core reset alone
   task automatic test_reset_core();
     armed_t old_gets [$];
@@ -2846,6 +3177,7 @@ module waitara_rme_tb;
     logic [31:0] data;
     int resp;
 
+    core_release_edges();
     open_session();
     setup_triggers();
 
@@ -3194,6 +3526,61 @@ module waitara_rme_tb;
     for (int c = 0; c < 16; c += 3) counter_check(c, "workload counter");
   endtask
 
+  // Power virus for the sign-off power and IR runs. The macro shares are counted from the operations
+  // seen at the ports, by the accesses that the architecture gives each of them.
+  localparam int VIRUS_STORED = 256;
+  localparam int VIRUS_WARM = 600;
+  localparam int VIRUS_WINDOW = 6000;
+
+  task automatic test_virus();
+    string names [14] = '{"pr0", "pr1", "pr2", "pr3", "uk0", "uk1", "ud0_wide", "ud0_narrow", "ud1_wide", "ud1_narrow",
+                          "pg_wide", "pg_narrow", "ct0", "ct1"};
+    longint at_start [14];
+    longint busy [14];
+    int match_pct;
+    int cpl_pct;
+    longint start;
+
+    open_session();
+    note($sformatf("virus: store %0d RTS", VIRUS_STORED));
+    cpl_segments = 2;
+    auto_cpl = 1;
+    virus_on = 1;
+    while (virus_stored.size() < VIRUS_STORED) @(posedge core_clk);
+    note("virus: receives take the stored RTS, completions in every cycle");
+    virus_take = 1;
+    wait_cycles(VIRUS_WARM);
+
+    // Measure the window
+    start = cycle + 1;
+    foreach (at_start[m]) at_start[m] = model.access[m];
+    match_window_start = start;
+    match_window_end = start + VIRUS_WINDOW;
+    note($sformatf("virus: measuring %0d cycles", VIRUS_WINDOW));
+    wait_cycles(VIRUS_WINDOW + 1);
+    for (int m = 0; m < 12; m++) busy[m] = model.access[m] - at_start[m];
+    for (int bank = 0; bank < 2; bank++) begin
+      longint at;
+      busy[12 + bank] = 0;
+      if (model.ct_busy[bank].first(at))
+        do if (at >= start && at < start + VIRUS_WINDOW) busy[12 + bank]++; while (model.ct_busy[bank].next(at));
+    end
+    match_pct = int'((match_ops * 100) / window_cycles);
+    cpl_pct = int'((cpl_ops * 100) / window_cycles);
+    note($sformatf("window %0d cycles: %0d match operations, %0d completions, %0d stored RTS", window_cycles, match_ops, cpl_ops,
+                   virus_stored.size()));
+    $display("FIGURE match_ops_pct %0d", match_pct);
+    $display("FIGURE cpl_ops_pct %0d", cpl_pct);
+    foreach (names[m]) $display("FIGURE %s_busy_pct %0d", names[m], int'((busy[m] * 100.0) / VIRUS_WINDOW));
+
+    // Drain
+    virus_take = 0;
+    virus_on = 0;
+    drain_completions();
+    auto_cpl = 0;
+    cpl_segments = 0;
+  endtask
+
   // Uncontended latency
   task automatic test_latency();
     int worst = 0;
@@ -3323,7 +3710,12 @@ module waitara_rme_tb;
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
       "wrap": test_wrap();
-      "workload": test_workload();
+      "workload": begin
+        string mix = "wildcards";
+        void'($value$plusargs("mix=%s", mix));
+        if (mix == "virus") test_virus();
+        else test_workload();
+      end
       "latency": test_latency();
       "return_ack": test_return_ack();
       default: fail({"unknown test ", name});
