@@ -971,12 +971,12 @@ Power grid
    * - M5
      - vertical
      - 0.12
-     - 5.4, and 2.7 over PR0 to PR3 and their channels
+     - 5.4, 2.7 over PR0 to PR3 and their channels, 1.35 over CT0 and CT1
      - core, over the macros
    * - M6
      - horizontal
      - 0.288
-     - 5.4, and 2.7 over PR0 to PR3 and their channels
+     - 5.4, and 2.7 over PR0 to PR3, CT0 and CT1
      - core, over the macros
    * - M7
      - vertical
@@ -1043,11 +1043,25 @@ mV (1.8%) with the same straps, which is why the pad footprint matters and must 
      - 1.5 (0.22%)
      - against 7.0
 
+   * - A macro's M4 supply rails and their M5 vias, register file
+     - see below
+     - 45 rails a net, 8.26 um long
+
 Each strap drop is r x J x strip x span\ :sup:`2` / 8 for a strap of r ohm/um fed at both ends of its span. The
 line resistances are those of the platform's RC settings at the stated widths. The whole estimate is about 0.9%
 against 2.4%, and the plan holds if the virus power is up to about 2.5 times the estimate. The floorplan IR run,
 with the SRAM powers of the specification, checks it before RTL freeze, and hot spots found later are cleared by
 added straps and vias and by spreading clock buffers. Signals stay on M1 to M7.
+
+A macro draws its current through its own M4 supply rails, which only the M5 straps that cross the macro can feed.
+The register files CT0 and CT1 are 8.36 um wide with 45 M4 rails a net, and they draw 3.0 mW each in 281 um2,
+about 15 uA/um2, nearly four times the posted banks' density. At the core pitch of 5.4 um one or two straps of each net
+crossed a register file, so each rail was fed at one end and every via under that strap carried the whole macro's
+current: sign-off read 3.42% on VDD and 3.16% on VSS at their supply terminals in run 019, against 1.96% at the
+worst standard cell. The budget below M8 therefore gives a register file's rails and vias the same 7.0 mV as the
+straps, and the grid puts M5 at 1.35 um and M6 at 2.7 um over both register files, so that six straps of each net
+cross each macro (264 M4 to M5 vias a net, against 44). The posted banks keep M5 and M6 at 2.7 um. The drop with
+these straps has not yet been read by sign-off.
 
 Clock trees
 ~~~~~~~~~~~
