@@ -30,4 +30,6 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 019    7743c3b            Whole flow from empty, sign-off     -258.9   -45.9    -128.8    0         0          33,891
 020    7743c3b + work     CTS probe, insertion delay counted  -13.3    n/a      -50.2     n/a       n/a        33,960
 021    59a87a8, 705641f   ECO, whole design routed again      -671.8   -348.7   -251.1    0         0          34,199
+022    7743c3b + work     Probes: tree, router memory, ECO    n/a      n/a      n/a       n/a       n/a        n/a
+023    3b954ec            Global route (grt.odb)              -98.9    -17.7    -23.7     0         n/a        34,074
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========
