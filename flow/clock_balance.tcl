@@ -142,3 +142,29 @@ proc balance_clock {clock rounds tolerance quantile} {
   estimate_parasitics -placement
   return $padding
 }
+
+# Put the registers that a clock buffer drives directly behind a buffer of their own at their centre, so that
+# every register is one cell below the leaves, as the registers behind a clock gate are
+proc buffer_direct_registers {clock cell} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set added 0
+  dict for {driver pins} [clock_sink_groups $clock] {
+    set inst [$block findInst $driver]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    set net [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName]
+    insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins $pins \
+      -location [list [expr {$sum_x / $count / $units}] [expr {$sum_y / $count / $units}]] \
+      -buffer_name clock_match_$added
+    incr added
+  }
+  return $added
+}

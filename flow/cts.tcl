@@ -47,11 +47,11 @@ foreach iterm $macro_clock_pins {
   $iterm disconnect
 }
 
-# Split each clock gate into clones of at most 24 registers within 40 um, half perimeter, and size each clone to
+# Split each clock gate into clones of at most 16 registers within 40 um, half perimeter, and size each clone to
 # its fanout in LVT like the flops
 # A gate of up to 189 registers needs a subtree of its own, about 170 ps deep, which the tree builder either pays
-# for by clocking the gate early (the enable path loses it) or adds to the skew. A clone of 24 drives its registers
-# directly. Groups cut along the longer side of their box until small enough, because strips cut west to east alone
+# for by clocking the gate early (the enable path loses it) or adds to the skew. A clone of 16 drives its registers
+# directly; clones of 24 took up to 75 ps where the median gate took 25 (run 023). Groups cut along the longer side of their box until small enough, because strips cut west to east alone
 # ran the full height of a column of registers.
 proc split_loads {loads limit span} {
   set xs [lmap load $loads {lindex $load 0}]
@@ -67,7 +67,7 @@ proc split_loads {loads limit span} {
 }
 
 set db [ord::get_db]
-set gate_limit 24
+set gate_limit 16
 set gate_span [expr {40 * [$block getDbUnitsPerMicron]}]
 set clones 0
 foreach inst [$block getInsts] {
@@ -206,12 +206,16 @@ dict for {iterm net_name} $macro_clock_nets {
 detailed_placement
 estimate_parasitics -placement
 
-# Report the spread of core_clk's register arrivals at the slow corner
-# Padding the early leaves with buffers (flow/clock_balance.tcl) was tried on this tree: it raised the mean by 45 ps
-# and the latest arrival by 62 ps for 17 ps at the earliest, so the leaves are left as built.
+# Give the registers on each leaf a buffer of their own, so that they arrive one cell below the leaf like the
+# registers behind the clock gates, which arrived 35 ps later at the median (run 023)
+# Padding the early leaves to a common arrival instead raised the mean by 45 ps and the latest by 62 ps (run 022).
 set_propagated_clock [all_clocks]
 source flow/clock_balance.tcl
 report_clock_spread core_clk "after the tree"
+puts "cts: [buffer_direct_registers core_clk BUFx4f_ASAP7_75t_L] leaf register groups buffered"
+detailed_placement
+estimate_parasitics -placement
+report_clock_spread core_clk "after the leaf buffers"
 
 # Read the constraints again so that the port budgets count from the built tree
 set ::clock_tree_built 1

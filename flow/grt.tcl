@@ -59,10 +59,11 @@ set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
 # Repair the worst tenth of the failing setup endpoints, then hold at both corners, and reroute the nets that
 # legalization moved
 # Hold repair is bounded, because on the unbalanced tree of earlier runs it took about a second an endpoint and
-# after 55 minutes and 2,700 endpoints had stopped gaining.
+# after 55 minutes and 2,700 endpoints had stopped gaining, and in run 023 it held one endpoint at -23.7 ps from
+# its first few hundred iterations to its 3,000th.
 repair_timing -setup -repair_tns 10 -verbose
 set before_hold [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin 10 -max_iterations 3000 -verbose
+repair_timing -hold -hold_margin 10 -max_iterations 1000 -verbose
 puts "grt: [expr {[llength [[ord::get_db_block] getInsts]] - $before_hold}] hold buffers"
 global_route -start_incremental
 detailed_placement
