@@ -151,3 +151,31 @@ Detailed router memory
 Run 022 found that the router's memory follows the design, not the thread count. A probe with
 ``-droute_end_iter 1`` on this run's ``grt.odb`` at twelve threads measures it for the smaller tree:
 
+
+::
+
+   Number of components:     136241
+   Number of nets:           130224
+       Completing 10% with 0 violations.
+       elapsed time = 00:01:41, memory = 16162.77 (MB).
+       Completing 80% with 40493 violations.
+       elapsed time = 00:17:39, memory = 43421.35 (MB).
+   [INFO DRT-0199]   Number of violations = 65085.
+   [INFO DRT-0267] cpu time = 04:27:20, elapsed time = 00:24:22, memory = 42890.75 (MB), peak = 45350.41 (MB)
+
+==========================  ===================  ===================
+First pass                  Run 019, 8 threads   Run 023, 12 threads
+==========================  ===================  ===================
+Components, nets            126,841, 119,875     136,241, 130,224
+Memory at 10%               16.0 GB              16.2 GB
+Elapsed, violations         26 min 27 s, 66,351  24 min 22 s, 65,085
+Peak                        45.6 GB              45.4 GB
+==========================  ===================  ===================
+
+With 7% more cells and nets (the repost queue and the scan_shift hold buffers) the router peaked at the same 45 GB,
+and twelve threads took the first pass only two minutes faster, while the cts stage of run 024 shared the machine.
+The memory is therefore not yet brought inside the machine: the remaining levers are fewer cells (the 17,644
+hold buffers of this run are 13% of them) and the router's own data per region, which this run did not measure.
+The probe was stopped after its first pass.
+
+Not checked in this run: detailed routing, extraction and sign-off.
