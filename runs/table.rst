@@ -32,4 +32,5 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 021    59a87a8, 705641f   ECO, whole design routed again      -671.8   -348.7   -251.1    0         0          34,199
 022    7743c3b + work     Probes: tree, router memory, ECO    n/a      n/a      n/a       n/a       n/a        n/a
 023    3b954ec            Global route (grt.odb)              -98.9    -17.7    -23.7     0         n/a        34,074
+024    240763e            CTS with repair (cts.odb)           -38.4    n/a      0.4       n/a       n/a        33,297
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

@@ -1,0 +1,40 @@
+Run 024: clock tree, second attempt, on run 023's placement
+==========================================================
+
+``make grt`` at commit 240763e in run 023's worktree. Placement was not rebuilt (its inputs are unchanged), so the
+tree and global route start from run 023's ``placed.odb``. Two changes follow from run 023's reading of the tree:
+clock gates are cut into clones of at most 16 registers (24 before), and the registers that a leaf buffer drives
+directly get a BUFx4f of their own at their centre (``buffer_direct_registers`` in ``flow/clock_balance.tcl``), so
+that every register sits one cell below the leaves, as the gated ones do.
+
+Tree
+----
+
+::
+
+   cts: 896 clock gate clones
+   clock_balance: after the tree core_clk: 20661 pins, slow arrival min 321.0 p2 334.7 mean 377.2 p98 415.3 max 421.7, spread 100.7 ps
+   cts: 391 leaf register groups buffered
+   clock_balance: after the leaf buffers core_clk: 20661 pins, slow arrival min 342.0 p2 365.5 mean 389.2 p98 415.8 max 459.0, spread 117.1 ps
+   cts: 12236 hold buffers
+   cts: register  20816 pins, slow arrival min 339.5 mean 387.3 max 442.9 ps
+   cts: macro        16 pins, slow arrival min 358.0 mean 419.7 max 457.4 ps
+
+============================================  ==========  ==========  ==========  ==========  ==========
+core_clk, slow corner, placement parasitics   Earliest    2nd pct     98th pct    Latest      Hold bufs
+============================================  ==========  ==========  ==========  ==========  ==========
+Run 023, clones of 24, after the tree         316.0       324.7       438.3       456.3       10,929
+Run 024, clones of 16, after the tree         321.0       334.7       415.3       421.7       n/a
+Run 024, with the leaf buffers                342.0       365.5       415.8       459.0       12,236
+============================================  ==========  ==========  ==========  ==========  ==========
+
+Clones of 16 alone narrowed the spread from 140.3 to 100.7 ps. The leaf buffers brought 96% of the clock pins
+within 50.3 ps (365.5 to 415.8 ps), against 80.6 ps before them, but the tails widened: the latest are now the
+macros' clock pins (``u_match/u_unexp/g_bank[0].u_ud_narrow/u_macro/clk`` at 457.4 ps), which the stage hangs
+on a leaf before the leaf buffers are added, so that they now sit behind a BUFx4f with the leaf's registers. Hold
+repair after the tree added 12,236 buffers against 10,929 in run 023, so the narrower middle did not lower the hold
+work; which paths took them was not read. Setup after the tree's repair is -38.4 ps and hold +0.4 ps on placement
+parasitics.
+
+Next for the tree: leave the macros' clock pins on the leaf itself when the leaf's registers get their buffer, and
+read the hold endpoints by the clock pins at each end before the third attempt.
