@@ -31,10 +31,19 @@ Run 024, with the leaf buffers                342.0       365.5       415.8     
 Clones of 16 alone narrowed the spread from 140.3 to 100.7 ps. The leaf buffers brought 96% of the clock pins
 within 50.3 ps (365.5 to 415.8 ps), against 80.6 ps before them, but the tails widened: the latest are now the
 macros' clock pins (``u_match/u_unexp/g_bank[0].u_ud_narrow/u_macro/clk`` at 457.4 ps), which the stage hangs
-on a leaf before the leaf buffers are added, so that they now sit behind a BUFx4f with the leaf's registers. Hold
-repair after the tree added 12,236 buffers against 10,929 in run 023, so the narrower middle did not lower the hold
-work; which paths took them was not read. Setup after the tree's repair is -38.4 ps and hold +0.4 ps on placement
+on a leaf before the leaf buffers are added, so that they now sit behind a BUFx4f with the leaf's registers. The
+functional hold repair after the tree added 12,236 buffers against 10,929 in run 023; which paths took them was
+not read. Setup after the tree's repair is -38.4 ps and hold +0.4 ps on placement
 parasitics.
+
+The scan_shift session then needed far fewer buffers than in run 023 (worst hold before its repair -61.6 ps, after
++10.6 ps):
+
+::
+
+   cts_scan: 560 hold buffers
+
+In all, the two hold repairs after the tree added 12,796 buffers, against 17,644 in run 023.
 
 Next for the tree: leave the macros' clock pins on the leaf itself when the leaf's registers get their buffer, and
 read the hold endpoints by the clock pins at each end before the third attempt.
