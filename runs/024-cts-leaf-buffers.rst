@@ -47,3 +47,30 @@ In all, the two hold repairs after the tree added 12,796 buffers, against 17,644
 
 Next for the tree: leave the macros' clock pins on the leaf itself when the leaf's registers get their buffer, and
 read the hold endpoints by the clock pins at each end before the third attempt.
+
+Global route
+------------
+
+::
+
+   clock_balance: global route core_clk: 20661 pins, slow arrival min 342.9 p2 366.4 mean 394.1 p98 425.1 max 455.6, spread 112.7 ps
+   clock_balance: global route cfg_clk: 169 pins, slow arrival min 387.9 p2 388.9 mean 395.0 p98 397.6 max 397.7, spread 9.8 ps
+   eco: grt_before
+   worst slack max -162.4
+   tns max -46020.6
+   worst slack min -16.9
+   tns min -400.1
+
+========================================  ===============  ===============
+At global route, before its repair        Run 023          Run 024
+========================================  ===============  ===============
+core_clk spread, slow corner (ps)         170.2            112.7
+core_clk middle 96% (ps)                  135.0            58.7
+core_clk latest arrival (ps)              507.1            455.6
+Setup WNS (ps), TNS (ns)                  -146.0, -70.3    -162.4, -46.0
+Hold WNS (ps), TNS (ns)                   -30.6, -7.8      -16.9, -0.4
+========================================  ===============  ===============
+
+On global-route parasitics the second attempt halves the spread of the middle 96% and takes 51 ps off the latest
+arrival, which is still above the 400 ps insertion target, and the skew target of 50 ps is not met. Hold before the
+stage's repair is almost met. The setup miss lies on the same admission path as in run 023.
