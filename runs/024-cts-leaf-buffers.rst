@@ -73,4 +73,5 @@ Hold WNS (ps), TNS (ns)                   -30.6, -7.8      -16.9, -0.4
 
 On global-route parasitics the second attempt halves the spread of the middle 96% and takes 51 ps off the latest
 arrival, which is still above the 400 ps insertion target, and the skew target of 50 ps is not met. Hold before the
-stage's repair is almost met. The setup miss lies on the same admission path as in run 023.
+stage's repair is almost met. The worst setup endpoint before repair is u_match/m5_q[170], the M4 decision that the
+placed run 023 showed worst; run 023 after its repair ended at the M2 admission.
