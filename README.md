@@ -81,9 +81,13 @@ every clock gate cut into clones of at most 24 registers within 40 um, hold and 
 a session of its own, the scan inputs buffered after stitching, repair with 20% slew and capacitance margin, hold
 repair at global route, denser straps over the register files, every stage after the tree reporting setup at SS
 and hold at SS and FF, and an ECO stage that routes only the nets it changes against the usage of all others.
-Run 023 takes this flow on the changed RTL. Its tree is about 70 ps shorter than run 019's, but the spread of its
-register arrivals is still 128.8 ps on placement parasitics and 170.2 ps at global route, so the skew target is
-not met by this first attempt. No sign-off run has been made on run 023.
+Run 023 takes this flow on the changed RTL to global route. Its tree is about 70 ps shorter than run 019's, but
+the spread of its clock arrivals is 170.2 ps at global route, and registers behind a gate arrive one gate delay
+after those on a leaf. Run 024, the second attempt, cuts the gates into clones of 16 and gives each leaf's own
+registers a buffer: at global route its spread is 112.7 ps (the middle 96% within 58.7 ps), the latest arrival
+455.6 ps, and hold before repair -16.9 ps, so the skew and insertion targets are still missed. Neither run was
+routed in detail, because setup at global route misses by about 100 ps on u_match's M2 admission and M4 decision,
+which the RTL change lengthened. No sign-off run has been made on either.
 
 The virus workload is now sign-off's workload for power and IR, and its macro busy shares are in the
 specification. The hand-off views now include a TT Liberty, a pin order table and a port check; the BIST
