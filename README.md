@@ -41,8 +41,8 @@ after synthesis, and the starting utilization on the frozen outline rises to 55.
 | Coverage, lines and branches | 90% each | 100% and 99.8% | signoff coverage, commit 0f012be |
 | Setup, every mode, with OCV | 0 ps | sign-off: -258.9 ps at SS in func and mbist (1,513 endpoints), +107.5 ps at TT, +166.5 ps at FF, scan_shift met; flow: -12.6 ps placed, -2.3 ps after the tree | run 019 (7743c3b); runs 010, 011 (7e0538e) |
 | Hold, every mode | 0 ps | sign-off: -145.3 ps SS, -134.1 ps TT, -128.8 ps FF (646 to 1,731 endpoints, scan inputs first); removal in scan_shift -74.8 ps; 10,502 hold buffers from the cts stage | run 019 (7743c3b) |
-| Clock skew, each tree, SS | at most 50 ps | core_clk 230.8 ps, cfg_clk 23.5 ps (sign-off SPEF) | run 019, `make clock-tree` |
-| Insertion delay, SS | at most 400 ps | core_clk 577.4 ps, cfg_clk 444.6 ps (sign-off SPEF) | run 019, `make clock-tree` |
+| Clock skew, each tree, SS | at most 50 ps | core_clk 230.8 ps, cfg_clk 23.5 ps (sign-off SPEF); flow at global route: core_clk 112.7 ps, cfg_clk 9.8 ps | run 019, `make clock-tree`; run 024 (240763e), grt stage |
+| Insertion delay, SS | at most 400 ps | core_clk 577.4 ps, cfg_clk 444.6 ps (sign-off SPEF); flow at global route: core_clk 455.6 ps, cfg_clk 397.7 ps | run 019, `make clock-tree`; run 024 (240763e), grt stage |
 | SLVT share | at most 35% | 9.07% of 119,194 cells, final netlist | run 019, `make slvt-share` |
 | Starting utilization | 54% | 55.1% on the frozen outline after the RTL change (53.99% in run 019); 59.9% after routing in run 019 (sign-off) | run 023 (3b954ec), floorplan |
 | Static IR drop at 1.25 x virus power | 3% per rail (sign-off: 2.4% at the virus power) | sign-off at the virus power: 3.42% VDD, 3.16% VSS at the register-file macros' pins; worst standard cell 1.96% and 1.83% | run 019 (7743c3b) |
