@@ -75,3 +75,24 @@ On global-route parasitics the second attempt halves the spread of the middle 96
 arrival, which is still above the 400 ps insertion target, and the skew target of 50 ps is not met. Hold before the
 stage's repair is almost met. The worst setup endpoint before repair is u_match/m5_q[170], the M4 decision that the
 placed run 023 showed worst; run 023 after its repair ended at the M2 admission.
+
+After the stage's repair and the incremental route of the moved nets:
+
+::
+
+   [INFO RSZ-0094] Found 1086 endpoints with setup violations.
+   grt: 426 hold buffers
+   eco: grt_after
+   worst slack max -124.2
+   tns max -21191.3
+   worst slack min 5.9
+   tns min 0.0
+   eco: 178 slew and capacitance violations
+   Design area 33577 um^2 59% utilization.
+
+Hold is met at both corners on global-route parasitics with 426 buffers (run 023: -23.7 ps after 3,111), global
+routing has no overflow (38.0% usage), and setup misses by 124.2 ps (21.2 ns in all) at ``u_match/best_key_q``,
+the M4 decision's result. Timing is not nearly met, so this run was not routed in detail either. The next work is
+that path and the M2 admission of run 023, which the RTL change lengthened, and the macros' clock pins in the tree.
+
+Not checked in this run: detailed routing, extraction, sign-off, and the electrical violations' nets.

@@ -33,4 +33,5 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 022    7743c3b + work     Probes: tree, router memory, ECO    n/a      n/a      n/a       n/a       n/a        n/a
 023    3b954ec            Global route (grt.odb)              -98.9    -17.7    -23.7     0         n/a        34,074
 024    240763e            CTS with repair (cts.odb)           -38.4    n/a      0.4       n/a       n/a        33,297
+024    240763e            Global route (grt.odb)              -124.2   -21.2    5.9       0         n/a        33,577
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

@@ -85,7 +85,8 @@ Run 023 takes this flow on the changed RTL to global route. Its tree is about 70
 the spread of its clock arrivals is 170.2 ps at global route, and registers behind a gate arrive one gate delay
 after those on a leaf. Run 024, the second attempt, cuts the gates into clones of 16 and gives each leaf's own
 registers a buffer: at global route its spread is 112.7 ps (the middle 96% within 58.7 ps), the latest arrival
-455.6 ps, and hold before repair -16.9 ps, so the skew and insertion targets are still missed. Neither run was
+455.6 ps, and hold is met after the stage's repair with 426 buffers, but the skew and insertion targets are still
+missed. Neither run was
 routed in detail, because setup at global route misses by about 100 ps on u_match's M2 admission and M4 decision,
 which the RTL change lengthened. No sign-off run has been made on either.
 
