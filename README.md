@@ -39,8 +39,8 @@ after synthesis, and the starting utilization on the frozen outline rises to 55.
 | RTS in to get request out, uncontended | at most 10 cycles | 8 cycles | bench `+test=latency`, commit af49513 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff mutants, commit 0f012be (draw after the RTL change) |
 | Coverage, lines and branches | 90% each | 100% and 99.8% | signoff coverage, commit 0f012be |
-| Setup, every mode, with OCV | 0 ps | sign-off: -258.9 ps at SS in func and mbist (1,513 endpoints), +107.5 ps at TT, +166.5 ps at FF, scan_shift met; flow: -12.6 ps placed, -2.3 ps after the tree | run 019 (7743c3b); runs 010, 011 (7e0538e) |
-| Hold, every mode | 0 ps | sign-off: -145.3 ps SS, -134.1 ps TT, -128.8 ps FF (646 to 1,731 endpoints, scan inputs first); removal in scan_shift -74.8 ps; 10,502 hold buffers from the cts stage | run 019 (7743c3b) |
+| Setup, every mode, with OCV | 0 ps | sign-off: -258.9 ps at SS in func and mbist (1,513 endpoints), +107.5 ps at TT, +166.5 ps at FF, scan_shift met; flow after the RTL change: -128.3 ps placed (run 023), -124.2 ps at global route (run 024) | run 019 (7743c3b); runs 023 (3b954ec), 024 (240763e) |
+| Hold, every mode | 0 ps | sign-off: -145.3 ps SS, -134.1 ps TT, -128.8 ps FF (646 to 1,731 endpoints, scan inputs first); removal in scan_shift -74.8 ps; 10,502 hold buffers from the cts stage; flow: +5.9 ps at global route with 13,222 hold buffers in all, removal +20.2 ps after the scan_shift repair (runs 023, 024) | run 019 (7743c3b); runs 023, 024 |
 | Clock skew, each tree, SS | at most 50 ps | core_clk 230.8 ps, cfg_clk 23.5 ps (sign-off SPEF); flow at global route: core_clk 112.7 ps, cfg_clk 9.8 ps | run 019, `make clock-tree`; run 024 (240763e), grt stage |
 | Insertion delay, SS | at most 400 ps | core_clk 577.4 ps, cfg_clk 444.6 ps (sign-off SPEF); flow at global route: core_clk 455.6 ps, cfg_clk 397.7 ps | run 019, `make clock-tree`; run 024 (240763e), grt stage |
 | SLVT share | at most 35% | 9.07% of 119,194 cells, final netlist | run 019, `make slvt-share` |
