@@ -48,9 +48,16 @@ proc buffer_direct_registers {clock cell} {
   set block [ord::get_db_block]
   set units [expr {double([$block getDbUnitsPerMicron])}]
   set added 0
-  dict for {driver pins} [clock_sink_groups $clock] {
+  dict for {driver sinks} [clock_sink_groups $clock] {
     set inst [$block findInst $driver]
     if {![string match BUF* [[$inst getMaster] getName]]} continue
+    # Leave the macro clock pins on the leaf itself: behind a BUFx4f with 25 loads they arrived 70 ps later than
+    # the leaf, at 130 ps of slew, and the macros' read paths start there (run 024, placement parasitics)
+    set pins {}
+    foreach pin $sinks {
+      if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend pins $pin }
+    }
+    if {[llength $pins] == 0} continue
     set sum_x 0.0
     set sum_y 0.0
     foreach pin $pins {

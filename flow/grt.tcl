@@ -70,6 +70,17 @@ detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/congestion_repair.rpt
 check_placement -verbose
 
+# Repair setup once more on the rerouted nets, then the hold that it broke, because legalizing the hold buffers
+# moved cells up to 20.8 um and took the worst path from -11.7 to -124.2 ps after rerouting (run 024)
+estimate_parasitics -global_routing
+eco_report grt_rerouted
+repair_timing -setup -repair_tns 10 -verbose
+repair_timing -hold -hold_margin 10 -max_iterations 300 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/flow/congestion_repair2.rpt
+check_placement -verbose
+
 estimate_parasitics -global_routing
 eco_report grt_after
 report_design_area
