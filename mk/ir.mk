@@ -16,3 +16,15 @@ ir-estimate:
 	@test -f build/flow/placed.odb || { echo "ir: build/flow/placed.odb is missing (make place)"; exit 1; }
 	mkdir -p $(IR_BUILD)
 	QT_QPA_PLATFORM=offscreen openroad -exit -threads 4 -log $(IR_BUILD)/ir_estimate.log flow/ir_estimate.tcl
+
+# Write the hand-off IR report and its drop maps from one sign-off run, such as make ir-report IR_RUN=025 IR_COMMIT=<commit>
+IR_SIGNOFF ?= $(BUILD)/signoff/waitara_rme
+IR_RUN ?=
+IR_COMMIT ?=
+
+.PHONY: ir-report
+ir-report:
+	@test -n "$(IR_RUN)" -a -n "$(IR_COMMIT)" || { echo "ir-report: give IR_RUN=<run> IR_COMMIT=<commit>"; exit 1; }
+	@git cat-file -e "$(IR_COMMIT)^{commit}" 2>/dev/null || { echo "ir-report: $(IR_COMMIT) is no commit of this repository"; exit 1; }
+	python3 scripts/ir_report.py --signoff $(IR_SIGNOFF) --run $(IR_RUN) --commit $(IR_COMMIT) \
+	  --doc doc/ir_report.rst --images doc/img

@@ -59,7 +59,7 @@ slack, removal          scan_shift only: -74.8 ps SS, -55.8 TT, -39.4 FF, cfg_rs
 clocks                  clock slew 341.2 ps at TT against 60 on 41 pins; port skew passes in every mode
 electrical              slew over 0.32 ns on 2,502 pins (SS), 704 (TT), 624 (FF); capacitance on 9 to 10
                         pins; 14 port nets without a buffer (scan_in)
-ir                      3.42% on VDD, 3.16% on VSS, against 2.4% at the virus power
+ir                      3.42% on VDD, 3.16% on VSS, against 2.4% (at the test=workload power, not the virus mix)
 ======================  ====================================================================================
 
 Figures: power 126.9 mW on the workload at TT (macros 86.2 mW, clock 14.6 mW, leakage 2.1 mW); 119,194 placed
@@ -110,7 +110,7 @@ and 45 to 105 um in y: a detour of the detailed router, not a tree that is too w
 IR drop
 -------
 
-Static drop at the virus power from the 56 bump points of each rail: 23.9 mV (3.42%) on VDD and 22.1 mV (3.16%)
+Static drop at the power of the bench run test=workload (this commit predates the virus mix as the workload) from the 56 bump points of each rail: 23.9 mV (3.42%) on VDD and 22.1 mV (3.16%)
 on VSS, the worst at the two ``u_counter`` register-file macros in the upper right, where the analysis puts each
 macro's whole current on its supply pins. The worst standard cell drops 1.96% on VDD (place8572) and 1.83% on
 VSS (u_counter/c6_word_q[37]), within the 2.4%; only the macros' terminals break the limit.

@@ -45,7 +45,7 @@ after synthesis, and the starting utilization on the frozen outline rises to 55.
 | Insertion delay, SS | at most 400 ps | core_clk 577.4 ps, cfg_clk 444.6 ps (sign-off SPEF); flow at global route: core_clk 455.6 ps, cfg_clk 397.7 ps | run 019, `make clock-tree`; run 024 (240763e), grt stage |
 | SLVT share | at most 35% | 9.07% of 119,194 cells, final netlist | run 019, `make slvt-share` |
 | Starting utilization | 54% | 55.1% on the frozen outline after the RTL change (53.99% in run 019); 59.9% after routing in run 019 (sign-off) | run 023 (3b954ec), floorplan |
-| Static IR drop at 1.25 x virus power | 3% per rail (sign-off: 2.4% at the virus power) | sign-off at the virus power: 3.42% VDD, 3.16% VSS at the register-file macros' pins; worst standard cell 1.96% and 1.83% | run 019 (7743c3b) |
+| Static IR drop at 1.25 x virus power | 3% per rail (sign-off: 2.4% at the virus power) | sign-off on the workload run without the virus mix: 3.42% VDD, 3.16% VSS at the register-file macros' pins; worst standard cell 1.96% and 1.83% | run 019 (7743c3b) |
 | Cells | 104,000 ceiling, about 52,000 planned | 103,073 after synthesis (run 023, 3b954ec); 91,051 logic cells in run 019's final netlist, buffers and ties aside (sign-off size) | runs 019, 023 |
 
 Power on the workload at TT is 126.9 mW, 86.2 mW of it in the macros (sign-off, run 019). The macros' power
