@@ -403,6 +403,105 @@ ports with the same directions and bus bits, that each pin in the pin order has 
 LEF pin, and that each mode SDC stands alone and names only existing ports. A missing view fails the check.
 ``make check-views VIEWS_BUILD=folder`` checks the views in another folder.
 
+Power-virus activity
+--------------------
+
+``make virus-activity`` gives you the switching activity of the block on its power-virus workload, for your
+power and IR analysis at the top level. It runs the bench's sign-off workload (``+test=workload +mix=virus``, see
+"Power virus" in *Waitara-RME specification*) on the final netlist (build/flow/final/waitara_rme.v) with the
+behavioural models of the three macros, and writes the activity as SAIF to
+build/activity/waitara_rme_virus.saif.gz. Like ``make bist-sim`` it depends on the flow's ``final`` target, and
+``make -o final virus-activity`` takes the netlist as it stands. ``ACTIVITY_NETLIST`` names another netlist and
+``ACTIVITY_BUILD`` another work folder. Sign-off's power check takes its activity from its own run and does not
+read this file.
+
+The whole run is simulated, but the file covers only the bench's measured window. That window is the 6,000 core
+cycles (7,500 ns at 1.25 ns) that follow the storing of 256 RTS and 600 cycles of warm-up, in which the bench
+counts its throughput and the busy share of each macro. The setup before it and the drain after it are left out,
+so that the file holds the steady state of the virus. The window opens on the ``core_clk`` edge of its
+first cycle and closes on the edge after its last. The file has these contents:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Content
+   * - scope
+     - ``waitara_rme_tb/dut``. Read the file with the instance path of the block in your design in its place.
+   * - nets
+     - every bit of every net of the final netlist, ports included, with the names of the netlist. Characters
+       other than letters, digits and ``_`` are escaped with a backslash (``u_get\/u_pg_wide\/rdata\[3\]``).
+   * - T0, T1, TC
+     - time at 0 and at 1 in ps, and the toggle count, within the window. TX is 0, because the simulation has
+       two states.
+   * - DURATION
+     - 7,500,000 ps
+
+The simulation has zero delay, so the toggle counts hold the functional transitions without glitches, and every
+net of a clock tree toggles twice a cycle while its clock runs. The macros are represented by the nets at their
+pins only, and their internal power must come from their own models.
+
+scripts/virus_activity.sh derives the cell models from the kit's Liberty files as ``make scan-sim`` does, converts
+the bench and the netlist with Verilator, compiles them with 3 jobs (``ACTIVITY_JOBS``) and runs the workload
+(limit ``ACTIVITY_TIMEOUT``, 1,800 s by default). The kit's Verilog cell models, which ``make bist-sim`` uses in
+Icarus, take Verilator past 10 GB on this netlist. The harness tests/activity/virus_activity_main.cpp opens a
+SAIF trace of the netlist's nets at the window's first edge and closes it after the last. Verilator counts a
+net that is 1 when its trace opens as one toggle, so the harness also records every net's value at that edge,
+and scripts/virus_activity_saif.py takes the extra toggle out, checks the result and writes the file. On the
+netlist of run 019 (commit 7743c3b), the target's recipe took 774 s on this machine while other jobs shared it:
+
+.. list-table:: ``make -o final virus-activity`` on the run 019 netlist
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Peak memory
+   * - Verilator conversion
+     - 217 s
+     - 2.0 GB
+   * - compilation, 3 jobs
+     - 537 s
+     - 3.3 GB
+   * - simulation of 7,183 cycles
+     - 15 s
+     - 63 MB
+
+The bench passes on that netlist with both throughput figures at 100%. Its busy shares are within one point of
+the RTL run's (57% for UD0, 48% and 52% for CT0 and CT1). The bench's random stream changes with the build, and a
+build without the net traces opened the window 10 cycles earlier and printed the RTL run's shares. Note that the
+netlist predates the RTL change of commit bec7a7a, so its activity is that of the earlier RTL. The run prints the
+window and a few nets as a check:
+
+.. code-block:: text
+
+   virus-activity: window cycles 1078 to 7078 (6000 cycles of core_clk at 1.25 ns), 1346.875 ns to 8846.875 ns
+   virus-activity: 119881 net bits in waitara_rme, 49076 with activity (40.9%)
+   virus-activity: core_clk toggles 2.000 per cycle
+   virus-activity: u_get/u_pg_wide/u_macro clk (clknet_leaf_888_core_clk) toggles 2.000 per cycle
+   virus-activity: u_get/u_pg_wide/u_macro rd_out (128 bits) toggles 0.217 per bit and cycle, 120 bits toggled
+   virus-activity: macro clock pins 16 of 16 active, 2.000 to 2.000 toggles per cycle
+
+The file is about 0.6 MB compressed and 7.2 MB as text. The target fails with a line that begins with
+``VIRUS-ACTIVITY FAIL`` in these cases:
+
+* a tool or an input is missing, or the build fails;
+* the simulation fails or exceeds its limit, or the bench prints ``BENCH FAIL`` or an error, or does not end
+  with ``BENCH PASS``, or ends before its window closes;
+* a trace is missing or truncated, or has a line that the script cannot read;
+* the window's length in the trace differs from its cycles;
+* no net toggles, ``core_clk`` does not toggle exactly twice a cycle, a macro clock pin has no net or no
+  activity, or the read data of the PG wide macro never toggles.
+
+With the clock pin of UD0's narrow half tied low in a copy of the netlist, the bench fails at cycle 487 on a get
+beat whose UD fields are missing, and the target stops there. ``make virus-activity-test``
+(tests/activity/saif_check_test.py) checks the SAIF step on small made-up inputs, a good one and nine damaged
+ones.
+
+The installed OpenSTA 3.1 cannot use this file as it is. Its SAIF reader stops at the first name that contains
+``/``. It also takes from a SAIF file only the nets that are pins of the scope instance, so in a copy of the file
+without those names it annotated the 969 ports and nothing else (``read_saif`` with the TT Liberty files and the
+final netlist).
+
 What is not signed off
 ----------------------
 

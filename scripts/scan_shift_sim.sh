@@ -14,7 +14,6 @@ netlist=${1:-build/flow/final/waitara_rme.v}
 work=${SCAN_SIM_WORK:-build/scan_sim}
 threads=${SCAN_SIM_THREADS:-4}
 timeout=${SCAN_SIM_TIMEOUT:-3600}
-libraries=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
 start=$SECONDS
 
 fail() {
@@ -30,26 +29,8 @@ done
 mkdir -p "$work"
 echo "scan-sim: netlist $netlist, work folder $work"
 
-# Derive the cell models from the slow-corner Liberty files, whose functions every corner shares
-liberty=()
-for vt in LVT RVT SLVT; do
-    for group in AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz \
-                 SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib; do
-        file=$libraries/asap7sc7p5t_$group
-        [ -f "$file" ] || fail "$file does not exist"
-        liberty+=("$file")
-    done
-done
-script=""
-for file in "${liberty[@]}"; do
-    script+="read_liberty -ignore_miss_func -overwrite $file; "
-done
-echo "scan-sim: deriving cell models from ${#liberty[@]} Liberty files"
-yosys -q -l "$work/cells.log" -p "$script write_verilog -noattr $work/cells.v" > /dev/null \
-    || fail "yosys could not read the Liberty files, see $work/cells.log"
-
-# Model the clock gates, which read_liberty leaves out
-python3 scripts/scan_chains.py icg "${liberty[@]}" --output "$work/clock_gates.v" || fail "no clock gate models"
+# Derive the cell models from the Liberty files
+bash scripts/cell_models.sh "$work" scan-sim || fail "no cell models"
 models=("$work/cells.v" "$work/clock_gates.v" models/fakeram_256x128.v models/fakeram_256x64.v
         models/fakeregfile_128x64.v)
 

@@ -100,6 +100,7 @@ simulation runs without SDF because Icarus cannot annotate this flat netlist in 
   design, not the thread count (run 022), and this router has no setting for its batch size.
 - Sign-off's parasitics come from one extraction rule set, read at both corners.
 - `make bist-sim` runs without SDF: Icarus cannot annotate this flat netlist's SDF in reasonable time.
+- The SAIF of `make virus-activity` names nets with escaped `/`, which OpenSTA 3.1's SAIF reader rejects (error 169), so no tool installed here reads it back; it is zero-delay activity without glitches, and its busy shares move slightly with each Verilator build (UD0 57% on run 019's netlist).
 - A freed unexpected entry's context-bucket count is not decremented, a wildcard walk neither frees nor stops
   counting an uncorrectable UK word, and the receive or RTS held in a freed entry is lost without notice (the
   specification states each).
@@ -141,6 +142,8 @@ Other targets:
 | `make congestion-map`, `make ir-map` | the congestion map of the global-routed database; IR drop maps from the last sign-off run's voltages |
 | `make own-checks` | scan shift simulation, SLVT share, utilization and clock tree targets on the final database |
 | `make bist-sim` | memory BIST through all 14 macros on the final netlist with the macro models, zero delay (about 2.5 minutes); `BIST_STUCK=m:word:bit:value` puts a stuck bit into one macro |
+| `make virus-activity` | SAIF of the power-virus workload's measured window (6,000 cycles) on the final netlist, for the top level's power and IR analysis (about 13 minutes, 3.4 GB) |
+| `make ir-report IR_RUN=run IR_COMMIT=commit` | doc/ir_report.rst and both rails' drop maps from the last sign-off run, with the drop at 1.25 times the power by linear scaling |
 | `make check-views`, `make pin-order` | the port check across the hand-off views, and the pin order table doc/pin_order.rst |
 | `make layout-views` | pictures of the cells by unit, the power grid, the clock tree and the routed block (runs/img) |
 | `make signoff` | every stage to GDS and the views, then the whole sign-off run and the project's own checks |
