@@ -40,7 +40,7 @@ It was timed with both rising edges aligned at its pins, so your tree must deliv
 balanced to each other. These paths lie inside the block and are not in the Liberty models, so a skew between
 the two pins comes off their slack without showing in your timing run. The skew that they allow has not been
 derived. Inside the block
-the two trees' mean insertion delays differ by 3.7 ps at SS (run 019, ``make clock-tree`` with the sign-off
+the two trees' mean insertion delays differ by 42.7 ps at SS (run 025, ``make clock-tree`` with the sign-off
 SPEF). The Liberty models contain the insertion delay of the block's own trees in their arcs, so you add no
 latency for them.
 
@@ -198,9 +198,10 @@ from the grid, and sign-off feeds the grid there. The pad size and the bump posi
 must confirm. With a single source point a bump, the drop in M8 and M9 would be about three times as high
 (12.9 against 3.8 mV, estimate in the specification).
 
-In the sign-off of run 019 the block uses 1.96% on VDD and 1.83% on VSS at its worst standard cell, and 3.42%
-and 3.16% at the supply pins of the two register-file macros, which is over its share and open (see the last
-section). Power on the workload at TT is 126.9 mW, 86.2 mW of it in the macros (sign-off, run 019).
+In the sign-off of run 025 the block's worst drop is 2.30% on VDD (16.1 mV) and 2.08% on VSS at the virus power,
+at the supply pins of the two register-file macros, within its 2.4% share, and 2.87% and 2.60% at 1.25 times that
+power by linear scaling. Power on the virus workload at TT is 128.8 mW, 86.2 mW of it in the macros. The IR
+report in doc/ir_report.rst gives both rails' maps and worst instances.
 
 Scan
 ----
@@ -505,7 +506,6 @@ final netlist).
 What is not signed off
 ----------------------
 
-The block has not passed sign-off. The open items are timing (setup at SS and hold at every corner), the clock
-trees' slew, skew and insertion delay, signal slew and capacitance, port buffering of some scan inputs, and IR
-drop at the register-file macros. signoff/pending lists each with its current figure and run, and README.md
-gives the state of the design. Treat every timing figure of the views as that of a block still in closure.
+The block has not passed sign-off. The open items are timing (setup at SS by 130.8 ps and hold at FF by 13.6 ps),
+the clock trees' slew, skew and insertion delay, and signal slew and capacitance. signoff/pending lists each with
+its current figure and run, and README.md gives the state of the design. Treat every timing figure of the views as that of a block still in closure.

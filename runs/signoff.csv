@@ -1,17 +1,31 @@
 name,figure,value
 waitara_rme,bench_cpl_ops_pct,100
+waitara_rme,bench_ct0_busy_pct,51
+waitara_rme,bench_ct1_busy_pct,49
 waitara_rme,bench_match_ops_pct,100
+waitara_rme,bench_pg_narrow_busy_pct,50
+waitara_rme,bench_pg_wide_busy_pct,50
+waitara_rme,bench_pr0_busy_pct,50
+waitara_rme,bench_pr1_busy_pct,50
+waitara_rme,bench_pr2_busy_pct,50
+waitara_rme,bench_pr3_busy_pct,50
 waitara_rme,bench_rts_get_latency_cycles,8
-waitara_rme,cell_area_um2,18359.1
+waitara_rme,bench_ud0_narrow_busy_pct,56
+waitara_rme,bench_ud0_wide_busy_pct,56
+waitara_rme,bench_ud1_narrow_busy_pct,44
+waitara_rme,bench_ud1_wide_busy_pct,44
+waitara_rme,bench_uk0_busy_pct,78
+waitara_rme,bench_uk1_busy_pct,72
+waitara_rme,cell_area_um2,18123.9
 waitara_rme,core_area_um2,56562
 waitara_rme,die_area_um2,58759.9
 waitara_rme,excepted_endpoints,32
 waitara_rme,exceptions,13
-waitara_rme,hold_slack_ns,-0.145333
+waitara_rme,hold_slack_ns,-0.013608
 waitara_rme,max_delays_ns,3.75
 waitara_rme,period_ns,1.25
-waitara_rme,power_mw,126.869
-waitara_rme,setup_slack_ns,-0.258867
-waitara_rme,synth_cells,98444
-waitara_rme,timed_endpoints,154957
-waitara_rme,wire_length_um,1.66308e+06
+waitara_rme,power_mw,128.761
+waitara_rme,setup_slack_ns,-0.130762
+waitara_rme,synth_cells,103059
+waitara_rme,timed_endpoints,163044
+waitara_rme,wire_length_um,1.70847e+06

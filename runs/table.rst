@@ -34,4 +34,8 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 023    3b954ec            Global route (grt.odb)              -98.9    -17.7    -23.7     0         n/a        34,074
 024    240763e            CTS with repair (cts.odb)           -38.4    n/a      0.4       n/a       n/a        33,297
 024    240763e            Global route (grt.odb)              -124.2   -21.2    5.9       0         n/a        33,577
+025    063468a            CTS with repair (cts.odb)           -4.3     -0.02    0.3       n/a       n/a        33,208
+025    063468a            Global route (grt.odb)              -46.7    -4.7     3.3       0         n/a        33,655
+025    063468a            Detailed route, flow extraction     -130.8   -72.2    -13.6     0         0          33,655
+025    36655f9            Whole sign-off of the routed block  -130.8   -60.5    -13.6     0         0          33,655
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

@@ -5,16 +5,16 @@ headers against the receives that the host has posted, keeps unmatched RTS as un
 match, and counts get completions against programmed thresholds that fire triggers. It is one flat ASAP7 block
 with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99,000 standard cells.
 
-![Routed block, run 019: signal routing by layer and the SRAM macros (make layout-views LAYOUT_TAG=_019)](runs/img/routed_019.png)
+![Routed block, run 025: signal routing by layer and the SRAM macros (make layout-views LAYOUT_TAG=_025)](runs/img/routed_025.png)
 
 The design is **not signed off**. The RTL is frozen, with one change after freeze (see below), the testbench
-passes with its mutant and coverage bars, and the flow builds the whole block from an empty build folder to a GDS
-with no routing violation and the hand-off views (run 019, commit 7743c3b). The whole sign-off run on that
-database ends in SIGNOFF FAIL: setup at the slow corner, hold at every corner, removal in scan shift, clock slew,
-signal slew and capacitance, and IR drop at the register-file macros are open, each in signoff/pending with its
-figure; every other check passes. The flow changed for closure has been run on the changed RTL to global route
-(run 023), and no sign-off run has been made on it. The figures below come from the runs and commits named in the
-table, and this file's text from commit 84b6f5d and later.
+passes with its mutant and coverage bars, and the flow builds the block to a GDS with no routing violation and
+the hand-off views. The last whole sign-off run is run 025 (commits 063468a and 36655f9): the changed RTL from
+run 023's placement through the tree, global and detailed routing, the final database, sign-off and the project's
+own checks. It ends in SIGNOFF FAIL: setup at SS misses by 130.8 ps, hold at FF by 13.6 ps, clock slew, signal
+slew and one capacitance are open, each in signoff/pending with its figure, and the ir check failed only on its
+pending row, which both rails now meet and which is removed. Every other check passes. The figures below come
+from the runs and commits named in the table, and this file's text from commit 36655f9 and later.
 
 ## RTL freeze
 
@@ -39,16 +39,16 @@ after synthesis, and the starting utilization on the frozen outline rises to 55.
 | RTS in to get request out, uncontended | at most 10 cycles | 8 cycles | bench `+test=latency`, commit af49513 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff mutants, commit 0f012be (draw after the RTL change) |
 | Coverage, lines and branches | 90% each | 100% and 99.8% | signoff coverage, commit 0f012be |
-| Setup, every mode, with OCV | 0 ps | sign-off: -258.9 ps at SS in func and mbist (1,513 endpoints), +107.5 ps at TT, +166.5 ps at FF, scan_shift met; flow after the RTL change: -128.3 ps placed (run 023), -124.2 ps at global route (run 024) | run 019 (7743c3b); runs 023 (3b954ec), 024 (240763e) |
-| Hold, every mode | 0 ps | sign-off: -145.3 ps SS, -134.1 ps TT, -128.8 ps FF (646 to 1,731 endpoints, scan inputs first); removal in scan_shift -74.8 ps; 10,502 hold buffers from the cts stage; flow: +5.9 ps at global route with 13,222 hold buffers in all, removal +20.2 ps after the scan_shift repair (runs 023, 024) | run 019 (7743c3b); runs 023, 024 |
-| Clock skew, each tree, SS | at most 50 ps | core_clk 230.8 ps, cfg_clk 23.5 ps (sign-off SPEF); flow at global route: core_clk 112.7 ps, cfg_clk 9.8 ps | run 019, `make clock-tree`; run 024 (240763e), grt stage |
-| Insertion delay, SS | at most 400 ps | core_clk 577.4 ps, cfg_clk 444.6 ps (sign-off SPEF); flow at global route: core_clk 455.6 ps, cfg_clk 397.7 ps | run 019, `make clock-tree`; run 024 (240763e), grt stage |
-| SLVT share | at most 35% | 9.07% of 119,194 cells, final netlist | run 019, `make slvt-share` |
-| Starting utilization | 54% | 55.1% on the frozen outline after the RTL change (53.99% in run 019); 59.9% after routing in run 019 (sign-off) | run 023 (3b954ec), floorplan |
-| Static IR drop at 1.25 x virus power | 3% per rail (sign-off: 2.4% at the virus power) | sign-off on the workload run without the virus mix: 3.42% VDD, 3.16% VSS at the register-file macros' pins; worst standard cell 1.96% and 1.83% | run 019 (7743c3b) |
-| Cells | 104,000 ceiling, about 52,000 planned | 103,073 after synthesis (run 023, 3b954ec); 91,051 logic cells in run 019's final netlist, buffers and ties aside (sign-off size) | runs 019, 023 |
+| Setup, every mode, with OCV | 0 ps | sign-off: -130.8 ps at SS in func and mbist (1,752 endpoints, 60.51 ns), +113.4 ps at TT, +205.8 ps at FF, scan_shift met; the flow's extraction after routing reads the same; -46.7 ps at global route | run 025 (36655f9) |
+| Hold, every mode | 0 ps | sign-off: -13.6 ps at FF in every mode (36 endpoints), +21.0 ps at SS, +11.6 ps at TT; removal met; 11,548 hold buffers from the cts stage and 2,453 from global route | run 025 (36655f9) |
+| Clock skew, each tree, SS | at most 50 ps | core_clk 128.9 ps, cfg_clk 25.2 ps (sign-off SPEF); run 019: 230.8 ps | run 025, `make clock-tree` |
+| Insertion delay, SS | at most 400 ps | core_clk 464.7 ps, cfg_clk 365.3 ps (sign-off SPEF); run 019: 577.4 ps | run 025, `make clock-tree` |
+| SLVT share | at most 35% | 6.94% of the final netlist's cells | run 025, `make slvt-share` |
+| Starting utilization | 54% | 55.07% on the frozen outline after the RTL change (53.99% in run 019); 59.5% after routing (sign-off) | run 025, `make utilization` |
+| Static IR drop at 1.25 x virus power | 3% per rail (sign-off: 2.4% at the virus power) | sign-off at the virus power: 2.30% VDD (16.1 mV), 2.08% VSS, worst at the register-file macros' pins; 2.87% and 2.60% at 1.25 times by linear scaling (doc/ir_report.rst) | run 025 (36655f9) |
+| Cells | 104,000 ceiling, about 52,000 planned | 103,059 after synthesis; 95,053 logic cells in the final netlist, buffers and ties aside (sign-off size); 122,514 placed cells | run 025 |
 
-Power on the workload at TT is 126.9 mW, 86.2 mW of it in the macros (sign-off, run 019). The macros' power
+Power on the virus workload at TT is 128.8 mW, 86.2 mW of it in the macros (sign-off, run 025). The macros' power
 and IR figures rest on the power stated for them, and timing figures that involve the SRAMs on their
 typical-only Liberty views with a 10% derate. Flow figures before routing rest on placement parasitics.
 
@@ -59,45 +59,49 @@ Closed: the specification (doc/specification.rst, doc/interface.rst), the plan r
 the testbench with every model counterexample replayed, directed cases for the changed behaviour and its twelve
 runs passing, mutants and coverage above their bars, the constraints for func, scan_shift and mbist, and the flow
 from synthesis to the GDS and the hand-off views, which run 019 rebuilt from an empty build folder. In the whole
-sign-off run of run 019 these checks pass: lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl,
-structure, crossings, placement, macros, grid, routing, antenna, power, drc, lvs, corners, parasitics, sdc,
-constrained, exceptions and goals. Of the project's own checks on run 019's database, the scan shift simulation
-(all 32 chains), the SLVT share and the four-state reset simulation pass, and `make bist-sim` passes all 14
-memories (zero delay) and `make check-views` passes on views written from it.
+sign-off run of run 025 these checks pass: size, structure, placement, design, crossings, equiv, coverage, bench,
+grid, gatesim, drc, mutants, lvs, parasitics, corners, power, rtl, macros, exceptions, constrained, sdc, routing
+and goals. Of the project's own checks on run 025's database, the scan shift simulation (all 32 chains), the SLVT
+share and the four-state reset simulation pass, `make bist-sim` passes all 14 memories (zero delay) and `make
+check-views` passes on its views. `make virus-activity` was last run on run 019's netlist.
 
-Open, each listed in signoff/pending with its figure (sign-off figures from run 019):
+Open, each listed in signoff/pending with its figure (sign-off figures from run 025):
 
-- setup at SS in func and mbist (-258.9 ps), hold at every corner (-145.3 ps at SS) and removal in scan_shift
-  (-74.8 ps);
-- clock slew at TT on one leaf of 41 pins (341.2 ps against 60);
-- signal slew on 2,502 pins and capacitance on 9 at SS, and 14 scan ports without a buffer;
-- IR drop at the two register-file macros' supply pins (3.42% against 2.4%);
-- the clock trees' skew and insertion delay (core_clk 230.8 ps and 577.4 ps at SS against 50 and 400);
-- the starting utilization, 55.1% on the frozen outline after the RTL change, against 54% within one point, which
-  the CI floorplan check reports as a listed miss.
+- setup at SS in func and mbist (-130.8 ps, on a clock gate clone's enable) and hold at FF (-13.6 ps, 36
+  endpoints);
+- clock slew at TT on 253 register clock pins (140.9 ps against 60), behind leaf buffers that drive groups up to
+  59 um wide;
+- signal slew on 711 pins and capacitance on one at SS;
+- the clock trees' skew and insertion delay (core_clk 128.9 ps and 464.7 ps at SS against 50 and 400), after
+  three attempts on the cause (runs 023 to 025);
+- the starting utilization, 55.07% on the frozen outline after the RTL change, against 54% within one point,
+  which the CI floorplan check reports as a listed miss.
 
-The flow was changed at each of these causes (runs 022 and 023): trees built on the clock pins' nets alone with
-every clock gate cut into clones of at most 24 registers within 40 um, hold and removal repaired in scan_shift in
-a session of its own, the scan inputs buffered after stitching, repair with 20% slew and capacitance margin, hold
-repair at global route, denser straps over the register files, every stage after the tree reporting setup at SS
-and hold at SS and FF, and an ECO stage that routes only the nets it changes against the usage of all others.
-Run 023 takes this flow on the changed RTL to global route. Its tree is about 70 ps shorter than run 019's, but
-the spread of its clock arrivals is 170.2 ps at global route, and registers behind a gate arrive one gate delay
-after those on a leaf. Run 024, the second attempt, cuts the gates into clones of 16 and gives each leaf's own
-registers a buffer: at global route its spread is 112.7 ps (the middle 96% within 58.7 ps), the latest arrival
-455.6 ps, and hold is met after the stage's repair with 426 buffers, but the skew and insertion targets are still
-missed. Neither run was
-routed in detail, because setup at global route misses by about 100 ps on u_match's M2 admission and M4 decision,
-which the RTL change lengthened. No sign-off run has been made on either.
+Closed since run 019: hold at SS and TT, removal in scan_shift, the scan inputs' buffers, and the static IR drop
+(2.30% on VDD and 2.08% on VSS at the virus power, doc/ir_report.rst). The changes that closed them, and halved
+the setup miss, are in runs 022 to 025: trees built on the clock pins' nets alone with every clock gate cut into
+clones of at most 16 registers, a buffer for each leaf's own registers with the macros' clock pins left on the
+leaf, hold and removal repaired in scan_shift in a session of its own, repair with 20% slew and capacitance
+margin, two rounds of setup and hold repair at global route, straps of their own over the register files, and
+every stage after the tree reporting setup at SS and hold at SS and FF on the parasitics that sign-off uses. The
+flow's extraction after routing now reads exactly sign-off's slack.
 
-The virus workload is now sign-off's workload for power and IR, and its macro busy shares are in the
-specification. The hand-off views now include a TT Liberty, a pin order table and a port check; the BIST
-simulation runs without SDF because Icarus cannot annotate this flat netlist in reasonable time.
+The routed wires cost 84 ps of setup against global route in run 025, and repair after detailed routing belongs
+to the timing ECO stage (`make eco`), which `make final` does not yet read. Run 026 runs that stage on run 025's
+routed database.
+
+The virus workload is sign-off's workload for power and IR, and its macro busy shares are in the specification.
+The hand-off views include a TT Liberty, a pin order table and a port check, `make virus-activity` writes the
+virus run's activity on the final netlist, and `make ir-report` writes the IR report. The BIST simulation runs
+without SDF because Icarus cannot annotate this flat netlist in reasonable time. Release 1.0 has not been made,
+because closure has not ended.
 
 ## Known weaknesses
 
-- The detailed router needs 44 to 48 GB on this 47 GB machine and pages into a swap file. Its memory follows the
-  design, not the thread count (run 022), and this router has no setting for its batch size.
+- The detailed router needs 44 to 48 GB on this 47 GB machine and pages up to 6 GB into a swap file. Its memory
+  grows with the share of its first pass done (4.5 GB at the start, 16.6 GB at 10%, 43.5 GB at the end), not
+  with the thread count, and an ECO route of 2,598 nets grew the same way (25.6 GB at 10%), so the growth follows
+  the routing regions visited, not the nets routed (runs 022, 025, 026). Its cause was not found.
 - Sign-off's parasitics come from one extraction rule set, read at both corners.
 - `make bist-sim` runs without SDF: Icarus cannot annotate this flat netlist's SDF in reasonable time.
 - The SAIF of `make virus-activity` names nets with escaped `/`, which OpenSTA 3.1's SAIF reader rejects (error 169), so no tool installed here reads it back; it is zero-delay activity without glitches, and its busy shares move slightly with each Verilator build (UD0 57% on run 019's netlist).
@@ -106,7 +110,10 @@ simulation runs without SDF because Icarus cannot annotate this flat netlist in 
   specification states each).
 - Three mutants survive with a written argument (doc/specification.rst, verification plan). The virus run's power
   window includes its setup and drain cycles.
-- Hold repair at global route spends its 3,000 iterations on one endpoint that it cannot mend (run 023).
+- Hold repair at global route is bounded (1,000 and 300 iterations); its first round leaves -22.1 ps, which the
+  second mends (run 025).
+- The sign-off lock check reads the locked limits' source beside the checkout, so a run made in a worktree
+  elsewhere (run 025) reports it not applicable.
 - The layout pictures infer the unit of cells that synthesis named without one, and label the north row's
   narrow UD and PG halves like the wide ones in the south row.
 - The Liberty and LEF loading is repeated in several scripts (flow/setup.tcl, flow/views.tcl,
