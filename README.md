@@ -87,8 +87,10 @@ every stage after the tree reporting setup at SS and hold at SS and FF on the pa
 flow's extraction after routing now reads exactly sign-off's slack.
 
 The routed wires cost 84 ps of setup against global route in run 025, and repair after detailed routing belongs
-to the timing ECO stage (`make eco`), which `make final` does not yet read. Run 026 runs that stage on run 025's
-routed database.
+to the timing ECO stage (`make eco`), which `make final` does not yet read. In run 026 that stage's repair on
+run 025's routed database reached -34.7 ps of setup and +5.3 ps of hold in its own view (new nets without
+parasitics), but routing its 2,598 changed nets took the router to 44 GB at 20% of its first pass, more than the
+whole route, and it was stopped.
 
 The virus workload is sign-off's workload for power and IR, and its macro busy shares are in the specification.
 The hand-off views include a TT Liberty, a pin order table and a port check, `make virus-activity` writes the
