@@ -6,6 +6,10 @@
 set ::balance_step_cell BUFx2_ASAP7_75t_L
 set ::balance_step_delay 20.0
 
+# Largest register group behind one leaf buffer: pins, and width plus height in um
+set ::leaf_group_pins 12
+set ::leaf_group_span 30.0
+
 # Group a clock's register and macro clock pins by the cell that drives their clock net
 proc clock_sink_groups {clock} {
   set groups {}
@@ -58,19 +62,31 @@ proc buffer_direct_registers {clock cell} {
       if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend pins $pin }
     }
     if {[llength $pins] == 0} continue
-    set sum_x 0.0
-    set sum_y 0.0
+
+    # Split a wide or heavy group along its longer side, because one BUFx4f on 24 registers over 58.8 um gave
+    # 140.9 ps of clock slew at TT against 60 (run 025, sign-off)
+    set places {}
     foreach pin $pins {
       lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+      lappend places [list [expr {$x / $units}] [expr {$y / $units}] $pin]
     }
-    set count [llength $pins]
-    set net [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName]
-    insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins $pins \
-      -location [list [expr {$sum_x / $count / $units}] [expr {$sum_y / $count / $units}]] \
-      -buffer_name clock_match_$added
-    incr added
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set parts [expr {max(int(ceil([llength $places] / double($::leaf_group_pins))),
+                         int(ceil(($width + $height) / $::leaf_group_span)), 1)}]
+    set places [lsort -real -index [expr {$width >= $height ? 0 : 1}] $places]
+    set size [expr {int(ceil([llength $places] / double($parts)))}]
+    set net [get_nets [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName]]
+    for {set first 0} {$first < [llength $places]} {incr first $size} {
+      set group [lrange $places $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 1}]] / [llength $group]}]
+      insert_buffer -buffer_cell $cell -net $net -load_pins [lmap place $group {lindex $place 2}] \
+        -location [list $x $y] -buffer_name clock_match_$added
+      incr added
+    }
   }
   return $added
 }

@@ -39,4 +39,5 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 025    063468a            Detailed route, flow extraction     -130.8   -72.2    -13.6     0         0          33,655
 025    36655f9            Whole sign-off of the routed block  -130.8   -60.5    -13.6     0         0          33,655
 026    a057957            ECO repair, own view; DRT stopped   -34.7    n/a      5.3       0         n/a        n/a
+027    efa05bb + work     CTS probe, leaf groups split        -3.4     -0.01    0.3       n/a       n/a        33,268
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========
