@@ -132,10 +132,9 @@ beside the unit tests (`make unit`), the four-state reset simulation (`make rese
 detailed placement (`make place`), the floorplan and scan check (`make check-floorplan`) and `signoff run
 --early` on the placed database, and closes with a line `N passed, N failed`. A failing step that is listed in
 signoff/pending is reported as a listed miss and does not fail CI; today that is the floorplan check, on the
-utilization. CI passed on commit f9da649 in 24.6 minutes (1,478 s). `.ci/run` from a fresh clone of commit
-84b6f5d, with an empty build folder and an empty HOME, passed (5 passed, 0 failed, floorplan-check listed) in 30.3
-minutes on this machine while a global route and a router probe shared it; placement took 26.5 of them, so CI is
-over its 20-minute aim.
+utilization. `.ci/run` from a fresh clone of commit efa05bb, with an empty build folder and an empty HOME, passed (5 passed,
+0 failed, floorplan-check listed) in 24.4 minutes on this machine while a tree probe shared it; placement took
+21.8 of them, so CI is over its 20-minute aim. The landing CI of the previous session passed in 27.3 minutes.
 
 Other targets:
 
