@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Cell models for netlist simulation in Verilator
-# Usage: cell_models.sh WORK_FOLDER LABEL; writes WORK_FOLDER/cells.v and WORK_FOLDER/clock_gates.v
+# Usage: cell_models.sh WORK_FOLDER LABEL; writes WORK_FOLDER/cells.v, WORK_FOLDER/clock_gates.v and
+# WORK_FOLDER/liberty_files.txt, the Liberty files read, one a line, for callers that read them too
 set -euo pipefail
 
 work=${1:?cell_models.sh needs a work folder}
@@ -27,6 +28,7 @@ script=""
 for file in "${liberty[@]}"; do
     script+="read_liberty -ignore_miss_func -overwrite $file; "
 done
+printf '%s\n' "${liberty[@]}" > "$work/liberty_files.txt"
 echo "$label: deriving cell models from ${#liberty[@]} Liberty files"
 yosys -q -l "$work/cells.log" -p "$script write_verilog -noattr $work/cells.v" > /dev/null \
     || fail "yosys could not read the Liberty files, see $work/cells.log"

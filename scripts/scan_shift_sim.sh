@@ -31,6 +31,8 @@ echo "scan-sim: netlist $netlist, work folder $work"
 
 # Derive the cell models from the Liberty files
 bash scripts/cell_models.sh "$work" scan-sim || fail "no cell models"
+mapfile -t liberty < "$work/liberty_files.txt"
+[ "${#liberty[@]}" -gt 0 ] || fail "no Liberty file listed in $work/liberty_files.txt"
 models=("$work/cells.v" "$work/clock_gates.v" models/fakeram_256x128.v models/fakeram_256x64.v
         models/fakeregfile_128x64.v)
 
