@@ -40,8 +40,8 @@ It was timed with both rising edges aligned at its pins, so your tree must deliv
 balanced to each other. These paths lie inside the block and are not in the Liberty models, so a skew between
 the two pins comes off their slack without showing in your timing run. The skew that they allow has not been
 derived. Inside the block
-the two trees' mean insertion delays differ by 42.7 ps at SS (run 025, ``make clock-tree`` with the sign-off
-SPEF). The Liberty models contain the insertion delay of the block's own trees in their arcs, so you add no
+the two trees' mean insertion delays differ by 47.0 ps at SS (release 1.0, run 028, ``make clock-tree`` with the
+sign-off SPEF). The Liberty models contain the insertion delay of the block's own trees in their arcs, so you add no
 latency for them.
 
 In scan shift your clock controller drives ``scan_clk`` on both ``core_clk`` and ``cfg_clk``, from the same
@@ -130,7 +130,7 @@ triggers on the east edge (triggers to the south), and AXI4-Lite, clocks, resets
 edge. The south edge has no pins. Signal pins are on M4 (west and east) and M5 (north), and no signal uses M8
 or M9.
 
-.. list-table:: Signal pins by edge (``make views``, run 019 database)
+.. list-table:: Signal pins by edge (``make views``, release 1.0: run 028 database)
    :header-rows: 1
 
    * - Edge
@@ -165,7 +165,7 @@ The block has one supply pair, VDD and VSS. It contains the top's M8 and M9 grid
 a pitch of 8 um for each net, with VDD and VSS alternating every 4 um (M8 horizontal, M9 vertical). The LEF
 gives these straps as the supply pins, on both layers.
 
-.. list-table:: Supply straps in the LEF (``make views``, run 019 database)
+.. list-table:: Supply straps in the LEF (``make views``, release 1.0: run 028 database)
    :header-rows: 1
 
    * - Net
@@ -198,9 +198,9 @@ from the grid, and sign-off feeds the grid there. The pad size and the bump posi
 must confirm. With a single source point a bump, the drop in M8 and M9 would be about three times as high
 (12.9 against 3.8 mV, estimate in the specification).
 
-In the sign-off of run 025 the block's worst drop is 2.30% on VDD (16.1 mV) and 2.08% on VSS at the virus power,
+In the sign-off of release 1.0 (run 028) the block's worst drop is 2.30% on VDD (16.1 mV) and 2.08% on VSS at the virus power,
 at the supply pins of the two register-file macros, within its 2.4% share, and 2.87% and 2.60% at 1.25 times that
-power by linear scaling. Power on the virus workload at TT is 128.8 mW, 86.2 mW of it in the macros. The IR
+power by linear scaling. Power on the virus workload at TT is 129.3 mW, 86.2 mW of it in the macros. The IR
 report in doc/ir_report.rst gives both rails' maps and worst instances.
 
 Scan
@@ -218,8 +218,8 @@ Scan
    * - ``scan_in[31:0]``, ``scan_out[31:0]``
      - 32 chains, each within one clock tree and with no lockup latch
 
-Chains 0 to 30 are on the ``core_clk`` tree and hold 640 or 641 flops, and chain 31 is on the ``cfg_clk`` tree
-with 165 flops (``make scan-sim`` on the run 019 netlist). Every flop except the six reset synchronizer flops is
+Chains 0 to 30 are on the ``core_clk`` tree and hold 665 or 666 flops, and chain 31 is on the ``cfg_clk`` tree
+with 165 flops (``make scan-sim`` on the release 1.0 netlist, run 028; 640 or 641 before the RTL change). Every flop except the six reset synchronizer flops is
 on a chain. The chains are stitched in layout, so the pattern generator must take the order and length of each
 chain from the final netlist, in which scripts/scan_chains.py traces them from ``scan_out`` back to
 ``scan_in``. Each ASAP7 scan flop has only an inverted output, which inverts the data once per flop, so a chain
@@ -230,13 +230,13 @@ Shift and capture as follows:
 
 1. Hold ``test_mode`` at 1, and ``core_rst_n`` and ``cfg_rst_n`` at 1 (released), for the whole test.
 2. Set ``scan_en`` to 1 and pulse ``scan_clk`` on both clock pins at most every 10 ns, once for each flop of the
-   longest chain (641).
+   longest chain (666).
 3. Set ``scan_en`` to 0 and give one capture pulse.
 4. Set ``scan_en`` to 1 and shift the response out while you shift the next pattern in.
 
 The scan_shift budget of 4.0 ns applies here. ``scan_in`` and ``scan_en`` must reach their pins within 4.0 ns
 after the ``scan_clk`` edge, and your capture of ``scan_out`` may take 4.0 ns before the next edge. Shifting on
-the final netlist passes in Verilator (``make scan-sim``, 897 cycles, run 019). The capture pulse and the reset
+the final netlist passes in Verilator (``make scan-sim``, 922 cycles on the release 1.0 netlist, run 028). The capture pulse and the reset
 pins' direct action in ``test_mode`` are timed in the scan_shift mode but have not been simulated.
 
 Memory BIST
@@ -302,8 +302,9 @@ ones.
 The run prints one line for each memory and a summary line that begins with ``BIST-SIM PASS`` or ``BIST-SIM
 FAIL``. It exits non-zero on any failure, and also when no verdict comes within 12,000 core cycles or within
 ``BIST_TIMEOUT`` seconds (1,800 by default). ``BIST_BUILD`` sets the work folder, build/bist by default. On the
-netlist of run 019 (commit 7743c3b) every memory passes, BIST ends about 2,600 core cycles after its start, and
-scripts/bist_sim.sh takes 130 to 180 s on this machine, of which the compilation takes 11 to 15 s.
+netlist of release 1.0 (run 028, commit c1b513c) every memory passes, BIST ends about 2,600 core cycles after
+its start, and scripts/bist_sim.sh took 160 s on this machine, of which the compilation took 12 s (130 to 180 s on
+run 019's netlist).
 
 The simulation has zero delay and reads no SDF, so it checks the BIST logic and its connections in the netlist,
 but not their timing. Timing in the mbist mode rests on sign-off's STA alone. ``make bist-sdf``
@@ -449,7 +450,9 @@ Icarus, take Verilator past 10 GB on this netlist. The harness tests/activity/vi
 SAIF trace of the netlist's nets at the window's first edge and closes it after the last. Verilator counts a
 net that is 1 when its trace opens as one toggle, so the harness also records every net's value at that edge,
 and scripts/virus_activity_saif.py takes the extra toggle out, checks the result and writes the file. On the
-netlist of run 019 (commit 7743c3b), the target's recipe took 774 s on this machine while other jobs shared it:
+netlist of release 1.0 (run 028, commit c1b513c) the target's recipe took 1,000 s on this machine, beside the two
+sign-off runs of that release: 300 s of conversion, 680 s of compilation and 13 s of simulation. On the netlist
+of run 019 it took 774 s, also beside other jobs, with these peaks:
 
 .. list-table:: ``make -o final virus-activity`` on the run 019 netlist
    :header-rows: 1
@@ -467,18 +470,17 @@ netlist of run 019 (commit 7743c3b), the target's recipe took 774 s on this mach
      - 15 s
      - 63 MB
 
-The bench passes on that netlist with both throughput figures at 100%. Its busy shares are within one point of
-the RTL run's (57% for UD0, 48% and 52% for CT0 and CT1). The bench's random stream changes with the build, and a
-build without the net traces opened the window 10 cycles earlier and printed the RTL run's shares. Note that the
-netlist predates the RTL change of commit bec7a7a, so its activity is that of the earlier RTL. The run prints the
-window and a few nets as a check:
+The bench passes on the release netlist with both throughput figures at 100%, and its busy shares are the RTL
+run's (57% for UD0, 48% and 52% for CT0 and CT1). The bench's random stream changes with the build: on run 019's
+netlist a build without the net traces opened the window 10 cycles earlier. The run on the release netlist printed
+the window and a few nets as a check:
 
 .. code-block:: text
 
    virus-activity: window cycles 1078 to 7078 (6000 cycles of core_clk at 1.25 ns), 1346.875 ns to 8846.875 ns
-   virus-activity: 119881 net bits in waitara_rme, 49076 with activity (40.9%)
+   virus-activity: 122863 net bits in waitara_rme, 48921 with activity (39.8%)
    virus-activity: core_clk toggles 2.000 per cycle
-   virus-activity: u_get/u_pg_wide/u_macro clk (clknet_leaf_888_core_clk) toggles 2.000 per cycle
+   virus-activity: u_get/u_pg_wide/u_macro clk (clknet_leaf_337_core_clk) toggles 2.000 per cycle
    virus-activity: u_get/u_pg_wide/u_macro rd_out (128 bits) toggles 0.217 per bit and cycle, 120 bits toggled
    virus-activity: macro clock pins 16 of 16 active, 2.000 to 2.000 toggles per cycle
 
@@ -506,6 +508,10 @@ final netlist).
 What is not signed off
 ----------------------
 
-The block has not passed sign-off. The open items are timing (setup at SS by 130.8 ps and hold at FF by 13.6 ps),
-the clock trees' slew, skew and insertion delay, and signal slew and capacitance. signoff/pending lists each with
-its current figure and run, and README.md gives the state of the design. Treat every timing figure of the views as that of a block still in closure.
+Release 1.0 (run 028, commit c1b513c) has not passed sign-off. Its sign-off ends in SIGNOFF OPEN: setup at SS
+misses by 111.7 ps on 1,604 endpoints in func and mbist, hold at FF by 8.2 ps on 23 endpoints in every mode,
+170 register clock pins have up to 78.4 ps of clock slew at TT against 60, and 532 pins miss the slew limit at
+SS. The clock trees miss the specification's skew and insertion targets (core_clk 118.9 and 464.3 ps at SS against
+50 and 400). signoff/pending lists each with its figure, attempts and cause, and README.md gives the state of the
+design. Treat every timing figure of the views as that of a block still in closure: the Liberty models carry the
+slow paths as they are, and a top-level timing run sees the misses inside the block only through the ports.

@@ -40,4 +40,9 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 025    36655f9            Whole sign-off of the routed block  -130.8   -60.5    -13.6     0         0          33,655
 026    a057957            ECO repair, own view; DRT stopped   -34.7    n/a      5.3       0         n/a        n/a
 027    efa05bb + work     CTS probe, leaf groups split        -3.4     -0.01    0.3       n/a       n/a        33,268
+028    c1b513c            CTS with repair (cts.odb)           -3.4     -0.01    0.3       n/a       n/a        33,268
+028    c1b513c            Global route (grt.odb)              -27.9    -0.5     10.0      0         n/a        33,573
+028    c1b513c            Detailed route, flow extraction     -111.7   -40.2    -8.2      0         0          33,573
+028    c1b513c            Release 1.0, whole sign-off (OPEN)  -111.7   -30.4    -8.2      0         0          33,573
+029    c1b513c + work     Probes: allocator, ECO scratch, RC  n/a      n/a      n/a       n/a       n/a        n/a
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

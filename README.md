@@ -5,16 +5,25 @@ headers against the receives that the host has posted, keeps unmatched RTS as un
 match, and counts get completions against programmed thresholds that fire triggers. It is one flat ASAP7 block
 with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99,000 standard cells.
 
-![Routed block, run 025: signal routing by layer and the SRAM macros (make layout-views LAYOUT_TAG=_025)](runs/img/routed_025.png)
+![Routed block, release 1.0 (run 028): signal routing by layer and the SRAM macros (make layout-views LAYOUT_TAG=_028)](runs/img/routed_028.png)
 
-The design is **not signed off**. The RTL is frozen, with one change after freeze (see below), the testbench
-passes with its mutant and coverage bars, and the flow builds the block to a GDS with no routing violation and
-the hand-off views. The last whole sign-off run is run 025 (commits 063468a and 36655f9): the changed RTL from
-run 023's placement through the tree, global and detailed routing, the final database, sign-off and the project's
-own checks. It ends in SIGNOFF FAIL: setup at SS misses by 130.8 ps, hold at FF by 13.6 ps, clock slew, signal
-slew and one capacitance are open, each in signoff/pending with its figure, and the ir check failed only on its
-pending row, which both rails now meet and which is removed. Every other check passes. The figures below come
-from the runs and commits named in the table, and this file's text from commit 36655f9 and later.
+## Release 1.0
+
+Release 1.0 is run 028 (runs/028-release-1.0.rst): `make signoff` in a clean checkout of commit c1b513c with an
+empty build folder, so that every stage from synthesis to the GDS, the hand-off views, the whole sign-off and the
+project's own checks were built and run once, and `signoff run --release` on the same final database. The design
+is **not signed off**. The sign-off of `make signoff` ends in SIGNOFF OPEN: 25 checks pass, DRC, LVS, IR,
+equivalence and gate-level simulation among them, and slack, clocks and electrical fail, each on its row in
+signoff/pending. The release run applies the release bars, under which an open item fails, and ends in
+SIGNOFF FAIL: 26 checks pass, the record check among them (its figures within 2% of runs/signoff.csv, which
+`make signoff` had just written), and slack, clocks and electrical fail. Setup at SS misses by 111.7 ps, hold at FF by 8.2 ps, 170 register clock pins have more than
+60 ps of clock slew at TT, 532 pins miss the slew limit at SS, and the project's own clock-tree and utilization
+targets are missed. The figures below are release 1.0's unless a row names another run, and this file's text is
+from the commit that lands them (the release's records, after c1b513c).
+
+The scan shift simulation as committed in c1b513c did not start (its list of Liberty files stayed in the shell of
+scripts/cell_models.sh, a defect of commit a057957); it is fixed in commit 06f2cc6, and on the release netlist it
+then shifts all 32 chains.
 
 ## RTL freeze
 
@@ -37,18 +46,18 @@ after synthesis, and the starting utilization on the frozen outline rises to 55.
 | Match operations per cycle, sustained | 100% | 100% (`FIGURE match_ops_pct`) | bench `+test=workload +mix=virus`, commit 0f012be |
 | Completions per cycle, sustained | 100% | 100% (`FIGURE cpl_ops_pct`) | bench `+test=workload +mix=virus`, commit 0f012be |
 | RTS in to get request out, uncontended | at most 10 cycles | 8 cycles | bench `+test=latency`, commit af49513 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff mutants, commit 0f012be (draw after the RTL change) |
-| Coverage, lines and branches | 90% each | 100% and 99.8% | signoff coverage, commit 0f012be |
-| Setup, every mode, with OCV | 0 ps | sign-off: -130.8 ps at SS in func and mbist (1,752 endpoints, 60.51 ns), +113.4 ps at TT, +205.8 ps at FF, scan_shift met; the flow's extraction after routing reads the same; -46.7 ps at global route | run 025 (36655f9) |
-| Hold, every mode | 0 ps | sign-off: -13.6 ps at FF in every mode (36 endpoints), +21.0 ps at SS, +11.6 ps at TT; removal met; 11,548 hold buffers from the cts stage and 2,453 from global route | run 025 (36655f9) |
-| Clock skew, each tree, SS | at most 50 ps | core_clk 128.9 ps, cfg_clk 25.2 ps (sign-off SPEF); run 019: 230.8 ps | run 025, `make clock-tree` |
-| Insertion delay, SS | at most 400 ps | core_clk 464.7 ps, cfg_clk 365.3 ps (sign-off SPEF); run 019: 577.4 ps | run 025, `make clock-tree` |
-| SLVT share | at most 35% | 6.94% of the final netlist's cells | run 025, `make slvt-share` |
-| Starting utilization | 54% | 55.07% on the frozen outline after the RTL change (53.99% in run 019); 59.5% after routing (sign-off) | run 025, `make utilization` |
-| Static IR drop at 1.25 x virus power | 3% per rail (sign-off: 2.4% at the virus power) | sign-off at the virus power: 2.30% VDD (16.1 mV), 2.08% VSS, worst at the register-file macros' pins; 2.87% and 2.60% at 1.25 times by linear scaling (doc/ir_report.rst) | run 025 (36655f9) |
-| Cells | 104,000 ceiling, about 52,000 planned | 103,059 after synthesis; 95,053 logic cells in the final netlist, buffers and ties aside (sign-off size); 122,514 placed cells | run 025 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (90% and 100%) | signoff mutants, run 028 (c1b513c) |
+| Coverage, lines and branches | 90% each | 100% and 99.8% | signoff coverage, run 028 (c1b513c) |
+| Setup, every mode, with OCV | 0 ps | sign-off: -111.7 ps at SS in func and mbist (1,604 endpoints, 30.36 ns), +136.4 ps at TT, +228.6 ps at FF, scan_shift met; the flow's extraction after routing reads the same; -27.9 ps at global route | run 028 (c1b513c) |
+| Hold, every mode | 0 ps | sign-off: -8.2 ps at FF in every mode (23 endpoints in func), +10.5 ps at SS, +5.1 ps at TT; removal met; 11,837 hold buffers from the cts stage and 606 from global route | run 028 (c1b513c) |
+| Clock skew, each tree, SS | at most 50 ps | core_clk 118.9 ps, cfg_clk 25.0 ps (sign-off SPEF); run 019: 230.8 ps | run 028, `make clock-tree` |
+| Insertion delay, SS | at most 400 ps | core_clk 464.3 ps, cfg_clk 364.9 ps (sign-off SPEF); run 019: 577.4 ps | run 028, `make clock-tree` |
+| SLVT share | at most 35% | 6.85% of the final netlist's cells | run 028, `make slvt-share` |
+| Starting utilization | 54% | 55.07% on the frozen outline after the RTL change (53.99% in run 019); 59.4% after routing (sign-off) | run 028, `make utilization` |
+| Static IR drop at 1.25 x virus power | 3% per rail (sign-off: 2.4% at the virus power) | sign-off at the virus power: 2.30% VDD (16.1 mV), 2.08% VSS, worst at the register-file macros' pins; 2.87% and 2.60% at 1.25 times by linear scaling (doc/ir_report.rst) | run 028 (c1b513c) |
+| Cells | 104,000 ceiling, about 52,000 planned | 103,059 after synthesis; 95,053 logic cells in the final netlist, buffers and ties aside (sign-off size); 121,180 placed cells | run 028 |
 
-Power on the virus workload at TT is 128.8 mW, 86.2 mW of it in the macros (sign-off, run 025). The macros' power
+Power on the virus workload at TT is 129.3 mW, 86.2 mW of it in the macros (sign-off, run 028). The macros' power
 and IR figures rest on the power stated for them, and timing figures that involve the SRAMs on their
 typical-only Liberty views with a 10% derate. Flow figures before routing rest on placement parasitics.
 
@@ -58,64 +67,69 @@ Closed: the specification (doc/specification.rst, doc/interface.rst), the plan r
 (doc/design_review.rst), the Murphi protocol models (`make model`), the full RTL with its one change after freeze,
 the testbench with every model counterexample replayed, directed cases for the changed behaviour and its twelve
 runs passing, mutants and coverage above their bars, the constraints for func, scan_shift and mbist, and the flow
-from synthesis to the GDS and the hand-off views, which run 019 rebuilt from an empty build folder. In the whole
-sign-off run of run 025 these checks pass: size, structure, placement, design, crossings, equiv, coverage, bench,
-grid, gatesim, drc, mutants, lvs, parasitics, corners, power, rtl, macros, exceptions, constrained, sdc, routing
-and goals. Of the project's own checks on run 025's database, the scan shift simulation (all 32 chains), the SLVT
-share and the four-state reset simulation pass, `make bist-sim` passes all 14 memories (zero delay) and `make
-check-views` passes on its views. `make virus-activity` was last run on run 019's netlist.
+from synthesis to the GDS and the hand-off views, which release 1.0 built from an empty build folder. In its
+sign-off these checks pass: lock, size, structure, design, equiv, crossings, bench, coverage, placement, gatesim,
+grid, drc, mutants, lvs, power, macros, parasitics, corners, ir, rtl, exceptions, constrained, sdc, routing and
+goals. On its database and netlist the SLVT share (6.85%) and the four-state reset simulation pass, `make
+bist-sim` passes all 14 memories (zero delay, 160 s), `make virus-activity` writes the virus run's activity
+(1,000 s), `make check-views` passes on its views, and the scan shift simulation, once fixed, shifts all 32 chains (922 cycles).
 
-Open, each listed in signoff/pending with its figure (sign-off figures from run 025):
+Open, each listed in signoff/pending with its release 1.0 figure, its attempts and its cause:
 
-- setup at SS in func and mbist (-130.8 ps, on a clock gate clone's enable) and hold at FF (-13.6 ps, 36
-  endpoints);
-- clock slew at TT on 253 register clock pins (140.9 ps against 60), behind leaf buffers that drive groups up to
-  59 um wide;
-- signal slew on 711 pins and capacitance on one at SS;
-- the clock trees' skew and insertion delay (core_clk 128.9 ps and 464.7 ps at SS against 50 and 400), after
-  three attempts on the cause (runs 023 to 025);
+- setup at SS in func and mbist (-111.7 ps, 1,604 endpoints) and hold at FF (-8.2 ps, 23 endpoints);
+- clock slew at TT on 170 register clock pins (78.4 ps against 60), behind clock gate clones whose size does not
+  follow their registers' spread;
+- signal slew on 532 pins at SS (no capacitance miss remains);
+- the clock trees' skew and insertion delay (core_clk 118.9 ps and 464.3 ps at SS against 50 and 400), after
+  four attempts on the cause (runs 023, 024, 025 and 028);
 - the starting utilization, 55.07% on the frozen outline after the RTL change, against 54% within one point,
   which the CI floorplan check reports as a listed miss.
 
-Closed since run 019: hold at SS and TT, removal in scan_shift, the scan inputs' buffers, and the static IR drop
-(2.30% on VDD and 2.08% on VSS at the virus power, doc/ir_report.rst). The changes that closed them, and halved
-the setup miss, are in runs 022 to 025: trees built on the clock pins' nets alone with every clock gate cut into
-clones of at most 16 registers, a buffer for each leaf's own registers with the macros' clock pins left on the
-leaf, hold and removal repaired in scan_shift in a session of its own, repair with 20% slew and capacitance
-margin, two rounds of setup and hold repair at global route, straps of their own over the register files, and
-every stage after the tree reporting setup at SS and hold at SS and FF on the parasitics that sign-off uses. The
-flow's extraction after routing now reads exactly sign-off's slack.
+Against run 025, the split leaf groups of release 1.0 cut the hold buffers of global route from 2,453 to 606,
+the setup miss from 130.8 to 111.7 ps and its total from 60.5 to 30.4 ns, the hold miss from 13.6 to 8.2 ps, the
+clock slew from 140.9 to 78.4 ps, and the slew misses from 711 to 532 pins. Closed since run 019: hold at SS and
+TT, removal in scan_shift, the scan inputs' buffers, capacitance, and the static IR drop (2.30% on VDD and 2.08%
+on VSS at the virus power, doc/ir_report.rst). The changes are in runs 022 to 028: trees built on the clock pins'
+nets alone with every clock gate cut into clones of at most 16 registers, leaf buffers for groups of at most 12
+registers or 30 um with the macros' clock pins left on the leaf, hold and removal repaired in scan_shift in a
+session of its own, repair with 20% slew and capacitance margin, two rounds of setup and hold repair at global
+route, straps of their own over the register files, and every stage after the tree reporting setup at SS and
+hold at SS and FF on the parasitics that sign-off uses.
 
-The routed wires cost 84 ps of setup against global route in run 025, and repair after detailed routing belongs
-to the timing ECO stage (`make eco`), which `make final` does not yet read. In run 026 that stage's repair on
-run 025's routed database reached -34.7 ps of setup and +5.3 ps of hold in its own view (new nets without
-parasitics), but routing its 2,598 changed nets took the router to 44 GB at 20% of its first pass, more than the
-whole route, and it was stopped.
+The routed wires still cost 84 ps of setup against global route. Run 029 traces that to the global router's
+estimate, whose layer capacitances lie about 18% below the extraction's, so every repair before routing works on
+low loads; `scripts/fit_layer_rc.py` fits the values from a routed block (flow/layer_rc.tcl, generated from run
+025), and no stage uses them yet. Repair after detailed routing belongs to the timing ECO stage (`make eco`),
+which `make final` does not read: its repair reached -34.7 ps in its own view (run 026), but routing its changed
+nets needs about as much memory as a whole route, with the kept wires held either as regular wires (run 026) or
+as special wires in a scratch design (run 029).
 
 The virus workload is sign-off's workload for power and IR, and its macro busy shares are in the specification.
-The hand-off views include a TT Liberty, a pin order table and a port check, `make virus-activity` writes the
-virus run's activity on the final netlist, and `make ir-report` writes the IR report. The BIST simulation runs
-without SDF because Icarus cannot annotate this flat netlist in reasonable time. Release 1.0 has not been made,
-because closure has not ended.
+The hand-off views include a TT Liberty, a pin order table and a port check. The BIST simulation runs without SDF
+because Icarus cannot annotate this flat netlist in reasonable time.
 
 ## Known weaknesses
 
-- The detailed router needs 44 to 48 GB on this 47 GB machine and pages up to 6 GB into a swap file. Its memory
-  grows with the share of its first pass done (4.5 GB at the start, 16.6 GB at 10%, 43.5 GB at the end), not
-  with the thread count, and an ECO route of 2,598 nets grew the same way (25.6 GB at 10%), so the growth follows
-  the routing regions visited, not the nets routed (runs 022, 025, 026). Its cause was not found.
+- The detailed router needs 44 to 48 GB on this 47 GB machine and pages about 1 to 6 GB into a swap file
+  (release 1.0: peak 47.8 GB, 84 minutes). Its memory grows with the wire shapes in the design: 4.5 GB at the
+  start of its first pass, 43.5 GB at its end, and 20 to 36 GB before any routing when 2.9 million shapes were
+  held as special wires. Neither the thread count nor the allocator changes it (jemalloc: 13.7 GB against 15.0 GB
+  at 10% of the pass; runs 022, 025, 026 and 029). An ECO route therefore costs a whole route's memory.
+- The scan shift simulation was broken from commit a057957 to the release commit c1b513c, and release 1.0's own
+  checks reported it failed; no test of the scan simulation runs in CI, so nothing caught it before the release
+  run.
 - Sign-off's parasitics come from one extraction rule set, read at both corners.
 - `make bist-sim` runs without SDF: Icarus cannot annotate this flat netlist's SDF in reasonable time.
-- The SAIF of `make virus-activity` names nets with escaped `/`, which OpenSTA 3.1's SAIF reader rejects (error 169), so no tool installed here reads it back; it is zero-delay activity without glitches, and its busy shares move slightly with each Verilator build (UD0 57% on run 019's netlist).
+- The SAIF of `make virus-activity` names nets with escaped `/`, which OpenSTA 3.1's SAIF reader rejects (error 169), so no tool installed here reads it back; it is zero-delay activity without glitches, and its busy shares move slightly with each Verilator build (UD0 57% on the netlists of runs 019 and 028).
 - A freed unexpected entry's context-bucket count is not decremented, a wildcard walk neither frees nor stops
   counting an uncorrectable UK word, and the receive or RTS held in a freed entry is lost without notice (the
   specification states each).
 - Three mutants survive with a written argument (doc/specification.rst, verification plan). The virus run's power
   window includes its setup and drain cycles.
-- Hold repair at global route is bounded (1,000 and 300 iterations); its first round leaves -22.1 ps, which the
-  second mends (run 025).
+- Hold repair at global route is bounded (1,000 and 300 iterations); in release 1.0 it left +10.0 ps.
 - The sign-off lock check reads the locked limits' source beside the checkout, so a run made in a worktree
-  elsewhere (run 025) reports it not applicable.
+  elsewhere (run 025) reports it not applicable; release 1.0 ran in the checkout and passed it.
+- The layer capacitances of the flow's estimates are the platform's, about 18% below the extraction (run 029).
 - The layout pictures infer the unit of cells that synthesis named without one, and label the north row's
   narrow UD and PG halves like the wide ones in the south row.
 - The Liberty and LEF loading is repeated in several scripts (flow/setup.tcl, flow/views.tcl,
@@ -134,7 +148,8 @@ detailed placement (`make place`), the floorplan and scan check (`make check-flo
 signoff/pending is reported as a listed miss and does not fail CI; today that is the floorplan check, on the
 utilization. `.ci/run` from a fresh clone of commit efa05bb, with an empty build folder and an empty HOME, passed (5 passed,
 0 failed, floorplan-check listed) in 24.4 minutes on this machine while a tree probe shared it; placement took
-21.8 of them, so CI is over its 20-minute aim. The landing CI of the previous session passed in 27.3 minutes.
+21.8 of them, so CI is over its 20-minute aim. CI on commit c1b513c, the release commit, passed in 1,238 s (20.6
+minutes).
 
 Other targets:
 
@@ -157,7 +172,7 @@ Other targets:
 | `make signoff` | every stage to GDS and the views, then the whole sign-off run and the project's own checks |
 
 `make signoff` runs sign-off with `--record`, which writes the run's main figures to runs/signoff.csv (generated;
-the committed copy is from run 019); sign-off's record check compares a later run with them. Build results go to
+the committed copy is from release 1.0, run 028); sign-off's record check compares a later run with them. Build results go to
 `build/`. Don't use `make -n`: some recipes run sub-makes, which make then executes.
 
 ## Tools
