@@ -5,6 +5,8 @@ read_db build/flow/cts_func.odb
 set ::clock_tree_built 1
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
+# Wire capacitance fitted to the extraction, which reads it about 18% above the platform's values (runs 025, 029)
+source flow/layer_rc.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]

@@ -6,6 +6,8 @@ set ::clock_tree_built 1
 read_sdc flow/flow.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+# Wire capacitance fitted to the extraction, which reads it about 18% above the platform's values (runs 025, 029)
+source flow/layer_rc.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]

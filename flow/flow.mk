@@ -63,7 +63,7 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.key
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/pdn.log flow/pdn.tcl
 
 # Taps, placement, scan chains and repair
-$(FLOW_BUILD)/place.key: $(FLOW_BUILD)/pdn.odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/flow.sdc \
+$(FLOW_BUILD)/place.key: $(FLOW_BUILD)/pdn.odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/layer_rc.tcl flow/flow.sdc \
     constraints/waitara_rme_func.sdc FORCE
 	$(call content_key)
 
@@ -72,6 +72,7 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/place.key
 
 # Clock trees and repair at both corners
 $(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/placed.odb flow/setup.tcl flow/cts.tcl flow/clock_stats.tcl flow/clock_balance.tcl \
+    flow/layer_rc.tcl \
     flow/cts_scan.tcl flow/flow.sdc constraints/waitara_rme_func.sdc constraints/waitara_rme_scan_shift.sdc FORCE
 	$(call content_key)
 
@@ -81,6 +82,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.key
 
 # Global routing and repair
 $(FLOW_BUILD)/grt.key: $(FLOW_BUILD)/cts.odb flow/setup.tcl flow/grt.tcl flow/clock_balance.tcl flow/eco_timing.tcl \
+    flow/layer_rc.tcl \
     flow/flow.sdc \
     constraints/waitara_rme_func.sdc FORCE
 	$(call content_key)
@@ -97,7 +99,7 @@ $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/route.key
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/route.log flow/route.tcl
 
 # Timing ECO on extracted parasitics: slew, setup and hold repair, and legalization of the new and resized cells
-$(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/routed.odb flow/setup.tcl flow/eco.tcl flow/eco_timing.tcl flow/flow.sdc \
+$(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/routed.odb flow/setup.tcl flow/eco.tcl flow/eco_timing.tcl flow/layer_rc.tcl flow/flow.sdc \
     flow/grt.tcl scripts/grt_reserves.tcl constraints/waitara_rme_func.sdc FORCE
 	$(call content_key)
 

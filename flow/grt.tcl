@@ -7,6 +7,8 @@ read_sdc flow/flow.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
+# Wire capacitance fitted to the extraction, which reads it about 18% above the platform's values (runs 025, 029)
+source flow/layer_rc.tcl
 set_wire_rc -clock -layer M5
 
 # Keep signals and clocks on M2 to M7, because M8 and M9 carry the top's grid and M1 holds the cell pins

@@ -8,3 +8,6 @@ set_layer_rc -layer M5 -capacitance 2.0303E-01   ;# share 0.231
 set_layer_rc -layer M6 -capacitance 2.0760E-01   ;# share 0.139
 set_layer_rc -layer M7 -capacitance 2.1063E-01   ;# share 0.116
 # intercept 0.089 fF a net
+# Signal wires by placement and in repair's buffering: the layers' mean weighted by share, with the
+# platform's resistance (3.23151E-02 ohm/um)
+set_wire_rc -signal -resistance 3.23151E-02 -capacitance 2.0016E-01

@@ -6,6 +6,8 @@ read_db build/flow/pdn.odb
 read_sdc flow/flow.sdc
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
+# Wire capacitance fitted to the extraction, which reads it about 18% above the platform's values (runs 025, 029)
+source flow/layer_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Insert well taps

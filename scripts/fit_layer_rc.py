@@ -3,8 +3,10 @@
 
 Reads the routed length by layer of sample nets (scripts/wire_layers.tcl) and the extracted SPEF of the same
 database, fits total net capacitance (coupling counted as grounded, as the timing reads it) against the length on
-each layer by least squares, and writes flow/layer_rc.tcl, which sets those capacitances for the flow's estimates.
-Resistance stays as the platform sets it: the same fit reads it at or below the platform's values.
+each layer by least squares, and writes flow/layer_rc.tcl, which sets those capacitances for the flow's estimates
+after global routing, and their mean weighted by the sample's wire on each layer for the estimates by placement
+and for the buffering that repair plans. Resistance stays as the platform sets it: the same fit reads it at or
+below the platform's values.
 
     python3 scripts/fit_layer_rc.py LAYERS_FILE SPEF_FILE RUN_NAME > flow/layer_rc.tcl
 """
@@ -13,6 +15,8 @@ import sys
 import numpy as np
 
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+# The platform's signal wire resistance per um (its setRC.tcl), kept because the fit reads resistance at or below it
+PLATFORM_SIGNAL_RESISTANCE = 3.23151e-02
 
 
 def read_lengths(path):
@@ -73,6 +77,10 @@ def main():
             sys.exit(f"fit_layer_rc: {layer} fits {value:.4f} fF/um, outside 0.05 to 0.5")
         print(f"set_layer_rc -layer {layer} -capacitance {value:.4E}   ;# share {part:.3f}")
     print(f"# intercept {fit[-1]:.3f} fF a net")
+    mean = float(np.dot(fit[:-1], share))
+    print("# Signal wires by placement and in repair's buffering: the layers' mean weighted by share, with the")
+    print(f"# platform's resistance ({PLATFORM_SIGNAL_RESISTANCE:.5E} ohm/um)")
+    print(f"set_wire_rc -signal -resistance {PLATFORM_SIGNAL_RESISTANCE:.5E} -capacitance {mean:.4E}")
 
 
 if __name__ == "__main__":
