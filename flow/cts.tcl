@@ -51,6 +51,8 @@ foreach iterm $macro_clock_pins {
 
 # Split each clock gate into clones of at most 16 registers within 40 um, half perimeter, and size each clone to
 # its fanout in LVT like the flops
+# ICGx2 on eight registers over 24 x 15 um read 78 ps of clock slew at TT after routing, where ICGx3 on up to 16
+# read at most 56 (run 028). ICGx4 and ICGx5 have the same clock pin capacitance and 10 to 16% more area.
 # A gate of up to 189 registers needs a subtree of its own, about 170 ps deep, which the tree builder either pays
 # for by clocking the gate early (the enable path loses it) or adds to the skew. A clone of 16 drives its registers
 # directly; clones of 24 took up to 75 ps where the median gate took 25 (run 023). Groups cut along the longer side of their box until small enough, because strips cut west to east alone
@@ -102,7 +104,7 @@ foreach inst [$block getInsts] {
       }
       incr clones
     }
-    set size [expr {[llength $members] <= 8 ? 2 : 3}]
+    set size [expr {[llength $members] <= 4 ? 2 : ([llength $members] <= 8 ? 4 : 5)}]
     $gate swapMaster [$db findMaster ICGx${size}_ASAP7_75t_L]
     set sum_x 0
     set sum_y 0
