@@ -717,7 +717,8 @@ synchronizer. The ASAP7 scan flop has only an inverted output, and the shift sim
 inversion at each flop of a chain. With about 20,000 flops, a chain holds about 630.
 
 Clock gates are ICGx1 cells behind ``rme_clock_gate``, with the test enable on ``scan_en``. Before the clock tree, the
-flow splits each gate into clones of at most 24 registers and sizes them to ICGx2 or ICGx3 (run 009). Each gate's enable is
+flow splits each gate into clones of at most 16 registers within 40 um and sizes each clone by its registers, ICGx2 up
+to four, ICGx4 up to eight and ICGx5 above (run 030). Each gate's enable is
 forced on while its domain's reset is asserted, so that gated registers see the clock edges of the reset.
 
 Memory BIST
