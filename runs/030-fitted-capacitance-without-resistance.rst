@@ -109,7 +109,7 @@ The worst setup path has the same signature on signal nets, for example 171.5 ps
 ``_118449_`` from ``place10349`` (41.2 fF), which repair sized for a wire without resistance.
 
 One routing violation stayed through 22 passes: an M2 spacing between a wire of ``net11185`` and the edge of
-the ``u_get/u_pg_wide`` macro. No earlier run left one, and run 031 will show whether it recurs.
+the ``u_get/u_pg_wide`` macro. No earlier run left one, and the next routed run will show whether it recurs.
 
 Clock gate clones
 -----------------

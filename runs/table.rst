@@ -45,4 +45,7 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 028    c1b513c            Detailed route, flow extraction     -111.7   -40.2    -8.2      0         0          33,573
 028    c1b513c            Release 1.0, whole sign-off (OPEN)  -111.7   -30.4    -8.2      0         0          33,573
 029    c1b513c + work     Probes: allocator, ECO scratch, RC  n/a      n/a      n/a       n/a       n/a        n/a
+030    a350a92            Global route, no wire resistance    3.1      0.0      10.0      0         n/a        33,575
+030    a350a92            Detailed route, flow extraction     -183.0   -92.4    -101.1    0         1          33,575
+031    8c22364            Global route (grt.odb)              -154.5   -63.5    -73.9     0         n/a        34,073
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

@@ -25,6 +25,20 @@ The scan shift simulation as committed in c1b513c did not start (its list of Lib
 scripts/cell_models.sh, a defect of commit a057957); it is fixed in commit 06f2cc6, and on the release netlist it
 then shifts all 32 chains.
 
+## After release 1.0
+
+Two runs since the release used the same synthesis and floorplan and were not signed off, so the release's
+figures stand. Run 030 (runs/030-fitted-capacitance-without-resistance.rst) sized the clock gate clones by their
+registers and gave every stage the layer capacitances fitted to the extraction. The first change works: on
+its route stage's SPEF at TT, the extraction that sign-off reads, no register clock pin has more than 60 ps of
+clock slew (worst 54.2 ps, against 78.4 ps on 170 pins in release 1.0). The second had a defect, since
+`set_layer_rc` without `-resistance` sets a layer's resistance to zero, and the run read -183.0 ps of setup and
+-101.1 ps of hold after routing. Run 031 (runs/031-fitted-capacitance-global-route.rst, commit 8c22364) repeats
+it with the platform's resistance and stops at global route, where setup reads -154.5 ps and hold -73.9 ps,
+against the release's -27.9 ps and +10.0 ps. Its tree has a buffer standing across a posted-bank macro from all
+eight of its leaf buffers, which global routing makes about 150 ps late, so the run does not judge the
+capacitance change on its own; the next closure run moves that buffer first.
+
 ## RTL freeze
 
 The RTL is frozen from commit 7e0538e on, with the outline of run 008: core 336.258 x 168.210 um and die
@@ -99,7 +113,8 @@ hold at SS and FF on the parasitics that sign-off uses.
 The routed wires still cost 84 ps of setup against global route. Run 029 traces that to the global router's
 estimate, whose layer capacitances lie about 18% below the extraction's, so every repair before routing works on
 low loads; `scripts/fit_layer_rc.py` fits the values from a routed block (flow/layer_rc.tcl, generated from run
-025), and no stage uses them yet. Repair after detailed routing belongs to the timing ECO stage (`make eco`),
+025), and every stage from placement on uses them from commit 679ed9a (with the platform's resistance from
+8c22364), which runs 030 and 031 tried and release 1.0 did not. Repair after detailed routing belongs to the timing ECO stage (`make eco`),
 which `make final` does not read: its repair reached -34.7 ps in its own view (run 026), but routing its changed
 nets needs about as much memory as a whole route, with the kept wires held either as regular wires (run 026) or
 as special wires in a scratch design (run 029).
@@ -129,7 +144,12 @@ because Icarus cannot annotate this flat netlist in reasonable time.
 - Hold repair at global route is bounded (1,000 and 300 iterations); in release 1.0 it left +10.0 ps.
 - The sign-off lock check reads the locked limits' source beside the checkout, so a run made in a worktree
   elsewhere (run 025) reports it not applicable; release 1.0 ran in the checkout and passed it.
-- The layer capacitances of the flow's estimates are the platform's, about 18% below the extraction (run 029).
+- The flow's estimates take the layer capacitances fitted to run 025's extraction, but no run with them has been
+  routed with wire resistance (run 030 lost it, run 031 stopped at global route). The tree stage's placement
+  estimate does not see a clock branch whose driver stands across a macro from its sinks (run 031).
+- Run 030 left one M2 spacing violation between a signal wire and the edge of the mirrored `u_get/u_pg_wide`
+  macro after 30 routing passes; no earlier run left one.
+- CI took 25.6 minutes on its last landing (58d9162), over its 20-minute aim; the placement stage is most of it.
 - The layout pictures infer the unit of cells that synthesis named without one, and label the north row's
   narrow UD and PG halves like the wide ones in the south row.
 - The Liberty and LEF loading is repeated in several scripts (flow/setup.tcl, flow/views.tcl,
