@@ -80,5 +80,5 @@ moved first; only then can the capacitance change be judged on its own.
 Not done: detailed routing, sign-off, final database, views and own checks.
 
 Congestion map of ``grt.odb``, routed globally again with the stage's layer reserves (``make congestion-map``,
-38.73% of the resources used, no overflow): ``runs/img/congestion_031.png``. The tool warned that its heat map
-had not been populated, so the picture may show the layout without the heat map.
+38.73% of the resources used, no overflow): ``runs/img/congestion_031.png``. The macros read full because their
+obstructions count as used, and the signal rows between the two macro rows are the busiest region.
