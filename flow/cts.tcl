@@ -144,6 +144,10 @@ clock_tree_synthesis \
   -no_insertion_delay
 report_cts
 
+# Move each tree buffer that stands across a macro from its sinks to the sinks' side (run 031)
+source flow/clock_place.tcl
+puts "cts: [place_clock_buffers $root_nets 0] tree buffers moved to their sinks' side of a macro"
+
 # Collect the leaf nets of an ungated tree below a clock source net
 proc register_leaf_nets {source_net} {
   set leaves {}

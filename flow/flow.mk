@@ -72,7 +72,7 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/place.key
 
 # Clock trees and repair at both corners
 $(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/placed.odb flow/setup.tcl flow/cts.tcl flow/clock_stats.tcl flow/clock_balance.tcl \
-    flow/layer_rc.tcl \
+    flow/clock_place.tcl flow/layer_rc.tcl \
     flow/cts_scan.tcl flow/flow.sdc constraints/waitara_rme_func.sdc constraints/waitara_rme_scan_shift.sdc FORCE
 	$(call content_key)
 
