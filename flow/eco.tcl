@@ -66,7 +66,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 source scripts/grt_reserves.tcl
 apply_grt_reserves
-global_route -congestion_iterations 30 -congestion_report_file build/flow/congestion_eco.rpt
+# Resistance-aware as at global route (flow/grt.tcl)
+global_route -congestion_iterations 30 -congestion_report_file build/flow/congestion_eco.rpt -resistance_aware
 global_route -start_incremental
 
 # Buffer each port net that still meets a cell other than a buffer
@@ -171,5 +172,5 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets cleared for routing"
 
 # Route the changed nets globally against the usage of the others, and keep their guides in the database
-global_route -end_incremental -congestion_report_file build/flow/congestion_eco_repair.rpt
+global_route -end_incremental -congestion_report_file build/flow/congestion_eco_repair.rpt -resistance_aware
 write_db build/flow/eco_placed.odb

@@ -36,8 +36,13 @@ set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5-M7 0.10
 
 # Route globally, and stop with the congestion map on overflow
+# Resistance-aware routing takes clock and double-spaced nets onto the upper, low-resistance layers. Without it, the
+# router took clknet_5_1_0_core_clk from (44, 60) um round the north end of posted bank 0's macro on M4 and M5,
+# 202 um of guides for a 32 um box, and that branch reached its registers about 110 ps after the rest: core_clk
+# spread 168.7 ps at SS on run 032's tree, 82.1 ps with it, and no clock net with guides over twice its box
 puts "grt: global route"
-if {[catch {global_route -congestion_iterations 30 -congestion_report_file build/flow/congestion.rpt -verbose} message]} {
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file build/flow/congestion.rpt -verbose \
+    -resistance_aware} message]} {
   write_db build/flow/grt_failed.odb
   error "grt: global route overflows, see build/flow/congestion.rpt: $message"
 }
@@ -69,7 +74,7 @@ repair_timing -hold -hold_margin 10 -max_iterations 1000 -verbose
 puts "grt: [expr {[llength [[ord::get_db_block] getInsts]] - $before_hold}] hold buffers"
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file build/flow/congestion_repair.rpt -resistance_aware
 check_placement -verbose
 
 # Repair setup once more on the rerouted nets, then the hold that it broke, because legalizing the hold buffers
@@ -80,7 +85,7 @@ repair_timing -setup -repair_tns 10 -verbose
 repair_timing -hold -hold_margin 10 -max_iterations 300 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/congestion_repair2.rpt
+global_route -end_incremental -congestion_report_file build/flow/congestion_repair2.rpt -resistance_aware
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -17,7 +17,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source scripts/grt_reserves.tcl
 apply_grt_reserves
 
-global_route -congestion_iterations 30 -verbose
+global_route -congestion_iterations 30 -verbose -resistance_aware
 
 proc save_congestion_map {} {
   gui::set_display_controls "*" visible false
