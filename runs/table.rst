@@ -48,4 +48,7 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 030    a350a92            Global route, no wire resistance    3.1      0.0      10.0      0         n/a        33,575
 030    a350a92            Detailed route, flow extraction     -183.0   -92.4    -101.1    0         1          33,575
 031    8c22364            Global route (grt.odb)              -154.5   -63.5    -73.9     0         n/a        34,073
+032    5cb6172            CTS with repair (cts.odb)           -70.5    -15.4    9.7       n/a       n/a        33,443
+032    5cb6172            Global route (grt.odb)              -104.4   -18.4    -9.1      0         n/a        34,003
+033    87fc763            Global route (grt.odb)              0.4      0.0      10.0      0         n/a        33,772
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========
