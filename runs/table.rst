@@ -51,4 +51,6 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 032    5cb6172            CTS with repair (cts.odb)           -70.5    -15.4    9.7       n/a       n/a        33,443
 032    5cb6172            Global route (grt.odb)              -104.4   -18.4    -9.1      0         n/a        34,003
 033    87fc763            Global route (grt.odb)              0.4      0.0      10.0      0         n/a        33,772
+033    87fc763            Detailed route, flow extraction     -37.0    -1.6     -11.1     0         3          33,772
+033    a051ed7            Whole sign-off of the routed block  -37.0    -1.0     -11.3     0         3          33,772
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

@@ -5,7 +5,7 @@ headers against the receives that the host has posted, keeps unmatched RTS as un
 match, and counts get completions against programmed thresholds that fire triggers. It is one flat ASAP7 block
 with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99,000 standard cells.
 
-![Routed block, release 1.0 (run 028): signal routing by layer and the SRAM macros (make layout-views LAYOUT_TAG=_028)](runs/img/routed_028.png)
+![Routed block, run 033 (commit a051ed7, not signed off): signal routing by layer and the SRAM macros (make layout-views LAYOUT_TAG=_033)](runs/img/routed_033.png)
 
 ## Release 1.0
 
@@ -27,17 +27,28 @@ then shifts all 32 chains.
 
 ## After release 1.0
 
-Two runs since the release used the same synthesis and floorplan and were not signed off, so the release's
-figures stand. Run 030 (runs/030-fitted-capacitance-without-resistance.rst) sized the clock gate clones by their
-registers and gave every stage the layer capacitances fitted to the extraction. The first change works: on
-its route stage's SPEF at TT, the extraction that sign-off reads, no register clock pin has more than 60 ps of
-clock slew (worst 54.2 ps, against 78.4 ps on 170 pins in release 1.0). The second had a defect, since
-`set_layer_rc` without `-resistance` sets a layer's resistance to zero, and the run read -183.0 ps of setup and
--101.1 ps of hold after routing. Run 031 (runs/031-fitted-capacitance-global-route.rst, commit 8c22364) repeats
-it with the platform's resistance and stops at global route, where setup reads -154.5 ps and hold -73.9 ps,
-against the release's -27.9 ps and +10.0 ps. Its tree has a buffer standing across a posted-bank macro from all
-eight of its leaf buffers, which global routing makes about 150 ps late, so the run does not judge the
-capacitance change on its own; the next closure run moves that buffer first.
+Four runs since the release used its synthesis and floorplan. Run 030 (runs/030-fitted-capacitance-without-resistance.rst)
+sized the clock gate clones by their registers and gave every stage the layer capacitances fitted to the
+extraction; it lost the wire resistance with them (`set_layer_rc` without `-resistance` sets zero), which commit
+8c22364 fixed. Run 031 (runs/031-fitted-capacitance-global-route.rst) stopped at global route at -154.5 ps, behind
+a clock branch that arrived about 150 ps late. Run 032 (runs/032-clock-buffers-across-macros.rst) moved the tree
+buffers that stood across a macro from their sinks, and found the cause elsewhere: the global router took a clock
+net round the north end of posted bank 0 (202 um of guides for a 32 um box). With resistance-aware global routing,
+which takes clock nets onto the upper layers, no clock net detours.
+
+Run 033 (runs/033-resistance-aware-global-route.rst) is the flow of commit 87fc763 routed and signed off with
+`make signoff` at commit a051ed7, in a build folder that took synthesis, floorplan, grid, placement and the tree
+from run 032 by their content keys; it is not a run from a clean checkout. Global route met setup and hold at both
+corners (+0.4 ps and +10.0 ps) for the first time. Its sign-off ends in SIGNOFF FAIL: 23 checks pass, the clocks check
+among them (no register clock pin over 60 ps of clock slew at TT, where release 1.0 had 170); slack, electrical
+and lvs are open on their rows in signoff/pending; routing fails on the router's three violations, for which the
+pending row had been written under drc instead; and drc fails only on that row, since its deck, run on 126 of the
+die's 630 windows, did not meet the violations ("remove the row"). The row is now a routing row; no sign-off has
+read it. Setup misses by 37.0 ps at SS (92 endpoints, 0.97 ns; release 1.0: 111.7 ps, 1,604 endpoints), hold by
+11.3 ps at FF from the scan input scan_in[5], 121 pins miss the slew limit at SS (532), nearly all scan-enable
+pins, and the router left an M6 short and two spacing violations at the east edge of the mirrored `u_pg_wide`
+macro, which LVS reports. The design is **not signed off**; the figures in the table below are run 033's where a
+row names it.
 
 ## RTL freeze
 
@@ -62,11 +73,15 @@ after synthesis, and the starting utilization on the frozen outline rises to 55.
 | RTS in to get request out, uncontended | at most 10 cycles | 8 cycles | bench `+test=latency`, commit af49513 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (90% and 100%) | signoff mutants, run 028 (c1b513c) |
 | Coverage, lines and branches | 90% each | 100% and 99.8% | signoff coverage, run 028 (c1b513c) |
-| Setup, every mode, with OCV | 0 ps | sign-off: -111.7 ps at SS in func and mbist (1,604 endpoints, 30.36 ns), +136.4 ps at TT, +228.6 ps at FF, scan_shift met; the flow's extraction after routing reads the same; -27.9 ps at global route | run 028 (c1b513c) |
-| Hold, every mode | 0 ps | sign-off: -8.2 ps at FF in every mode (23 endpoints in func), +10.5 ps at SS, +5.1 ps at TT; removal met; 11,837 hold buffers from the cts stage and 606 from global route | run 028 (c1b513c) |
-| Clock skew, each tree, SS | at most 50 ps | core_clk 118.9 ps, cfg_clk 25.0 ps (sign-off SPEF); run 019: 230.8 ps | run 028, `make clock-tree` |
-| Insertion delay, SS | at most 400 ps | core_clk 464.3 ps, cfg_clk 364.9 ps (sign-off SPEF); run 019: 577.4 ps | run 028, `make clock-tree` |
-| SLVT share | at most 35% | 6.85% of the final netlist's cells | run 028, `make slvt-share` |
+| Setup, every mode, with OCV | 0 ps | run 033 sign-off: -37.0 ps at SS in func and mbist (92 endpoints, 0.97 ns), +177.6 ps at TT, +243.9 ps at FF, scan_shift met; +0.4 ps at global route | run 033 (a051ed7) |
+| Setup, release 1.0 | 0 ps | sign-off: -111.7 ps at SS in func and mbist (1,604 endpoints, 30.36 ns), +136.4 ps at TT, +228.6 ps at FF, scan_shift met; the flow's extraction after routing reads the same; -27.9 ps at global route | run 028 (c1b513c) |
+| Hold, every mode | 0 ps | run 033 sign-off: -11.3 ps at FF, -6.1 ps at SS, -7.6 ps at TT (8 endpoints at FF, all from scan_in[5]); 10,056 hold buffers from the cts stage, 326 from cts_scan and 34 from global route | run 033 (a051ed7) |
+| Hold, release 1.0 | 0 ps | sign-off: -8.2 ps at FF in every mode (23 endpoints in func), +10.5 ps at SS, +5.1 ps at TT; removal met; 11,837 hold buffers from the cts stage and 606 from global route | run 028 (c1b513c) |
+| Clock skew, each tree, SS | at most 50 ps | core_clk 91.3 ps, cfg_clk 26.1 ps (sign-off SPEF); release 1.0: 118.9 ps | run 033, `make clock-tree` |
+| Clock skew, release 1.0 | at most 50 ps | core_clk 118.9 ps, cfg_clk 25.0 ps (sign-off SPEF); run 019: 230.8 ps | run 028, `make clock-tree` |
+| Insertion delay, SS | at most 400 ps | core_clk 415.8 ps, cfg_clk 381.4 ps (sign-off SPEF); release 1.0: 464.3 ps | run 033, `make clock-tree` |
+| Insertion delay, release 1.0 | at most 400 ps | core_clk 464.3 ps, cfg_clk 364.9 ps (sign-off SPEF); run 019: 577.4 ps | run 028, `make clock-tree` |
+| SLVT share | at most 35% | 6.41% of the final netlist's 121,790 cells (release 1.0: 6.85%) | run 033, `make slvt-share` |
 | Starting utilization | 54% | 55.07% on the frozen outline after the RTL change (53.99% in run 019); 59.4% after routing (sign-off) | run 028, `make utilization` |
 | Static IR drop at 1.25 x virus power | 3% per rail (sign-off: 2.4% at the virus power) | sign-off at the virus power: 2.30% VDD (16.1 mV), 2.08% VSS, worst at the register-file macros' pins; 2.87% and 2.60% at 1.25 times by linear scaling (doc/ir_report.rst) | run 028 (c1b513c) |
 | Cells | 104,000 ceiling, about 52,000 planned | 103,059 after synthesis; 95,053 logic cells in the final netlist, buffers and ties aside (sign-off size); 121,180 placed cells | run 028 |
@@ -88,7 +103,11 @@ goals. On its database and netlist the SLVT share (6.85%) and the four-state res
 bist-sim` passes all 14 memories (zero delay, 160 s), `make virus-activity` writes the virus run's activity
 (1,000 s), `make check-views` passes on its views, and the scan shift simulation, once fixed, shifts all 32 chains (922 cycles).
 
-Open, each listed in signoff/pending with its release 1.0 figure, its attempts and its cause:
+Open after run 033, each listed in signoff/pending with its figure, its attempts and its cause: setup at SS
+(-37.0 ps, 92 endpoints), hold at FF from scan_in[5] (-11.3 ps), signal slew on 121 pins at SS (nearly all
+scan-enable pins), the router's three violations at the east edge of `u_pg_wide` with the M6 short that LVS
+reports, the clock trees' skew and insertion delay (91.3 ps and 415.8 ps at SS), and the starting utilization.
+Clock slew at TT passes in run 033. Release 1.0's open items were:
 
 - setup at SS in func and mbist (-111.7 ps, 1,604 endpoints) and hold at FF (-8.2 ps, 23 endpoints);
 - clock slew at TT on 170 register clock pins (78.4 ps against 60), behind clock gate clones whose size does not
@@ -144,11 +163,16 @@ because Icarus cannot annotate this flat netlist in reasonable time.
 - Hold repair at global route is bounded (1,000 and 300 iterations); in release 1.0 it left +10.0 ps.
 - The sign-off lock check reads the locked limits' source beside the checkout, so a run made in a worktree
   elsewhere (run 025) reports it not applicable; release 1.0 ran in the checkout and passed it.
-- The flow's estimates take the layer capacitances fitted to run 025's extraction, but no run with them has been
-  routed with wire resistance (run 030 lost it, run 031 stopped at global route). The tree stage's placement
-  estimate does not see a clock branch whose driver stands across a macro from its sinks (run 031).
-- Run 030 left one M2 spacing violation between a signal wire and the edge of the mirrored `u_get/u_pg_wide`
-  macro after 30 routing passes; no earlier run left one.
+- Run 033 left three router violations at the east edge of the mirrored `u_get/u_pg_wide` macro after 30
+  routing passes (M2 and M4 spacing to the macro, and an M6 short that LVS reports); run 030 left one there, and
+  release 1.0 none. With resistance-aware global routing the router reached 3 at its 15th pass and kept them,
+  where release 1.0 reached 0 at its 8th. Sign-off's DRC deck samples 126 of the die's 630 windows and did not
+  meet them; the routing check and LVS did.
+- Run 033's sign-off read a pending row under drc for the router's violations, which belong to the routing
+  check, so it ended in SIGNOFF FAIL rather than OPEN; the corrected rows have not been read by a sign-off.
+- Run 033 changed two things after run 031 (tree buffers moved across macros, resistance-aware global routing);
+  the buffer move was not measured on its own with the new router setting.
+- Run 033 is not from a clean checkout: its build folder took synthesis to the tree from run 032 by content key.
 - CI took 25.6 minutes on its last landing (58d9162), over its 20-minute aim; the placement stage is most of it.
 - The layout pictures infer the unit of cells that synthesis named without one, and label the north row's
   narrow UD and PG halves like the wide ones in the south row.
