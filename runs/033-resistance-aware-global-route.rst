@@ -173,7 +173,9 @@ Release 1.0 read 118.9 ps and 464.3 ps. The hand-off views were written beside t
 Reading: the slew misses are now nearly all scan-enable pins (SE) of flops and gate clones in ``u_get``,
 ``u_regs`` and ``u_match/g_bucket``; the clones take their SE pin from the original gate's net, and repair at
 global route leaves those nets over the limit. A probe on the final database found the worst two on one net,
-``net17032``: a BUFx12f (``place17032``) driving 104 SE pins over 82.6 x 27.5 um; why repair leaves it was not
-traced. The hold misses are eight paths from the scan input
+``net17032``: a BUFx12f (``place17032``, at (158, 124) um) driving 104 SE pins, 119 to 142 fF, with clock gate clones up to
+65 um east of it (x = 223 um). These pins are absent from the grt stage's slew list before repair
+(``eco_grt_before.electrical.rpt``) and present after it (``eco_grt_after.electrical.rpt``, 0.52 ns); why repair
+leaves them, or makes them, was not traced. The hold misses are eight paths from the scan input
 ``scan_in[5]`` at FF. Setup misses sit at the posted banks' write data registers, 37 ps after a global route
 that met. Each is a next step; none was run in this session.
