@@ -35,6 +35,21 @@ set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5-M7 0.10
 
+# Halve the capacity of the strip along the pin edge of the pending-get macro (u_get/u_pg_wide), which faces the
+# logic across its 2 um halo alone, where every other pin edge faces a 14 um channel
+# In run 033 the detailed router left its 3 violations within 0.3 um of that edge (M2 and M4 spacing to the macro,
+# an M6 short), on nets that ran north and south past its pins: a 71 um scan net and the long-wire buffers' nets.
+set block [ord::get_db_block]
+set pg_box [[$block findInst {u_get\/u_pg_wide\/u_macro}] getBBox]
+if {[[$block findInst {u_get\/u_pg_wide\/u_macro}] getOrient] ne "MY"} { error "grt: u_pg_wide is not mirrored" }
+set dbu [$block getDbUnitsPerMicron]
+set pin_strip [list [expr {[$pg_box xMax] / double($dbu)}] [expr {[$pg_box yMin] / double($dbu)}] \
+  [expr {[$pg_box xMax] / double($dbu) + 3.0}] [expr {[$pg_box yMax] / double($dbu)}]]
+foreach layer {M2 M3 M4 M5 M6} {
+  set_global_routing_region_adjustment $pin_strip -layer $layer -adjustment 0.5
+}
+puts "grt: capacity halved on M2 to M6 over $pin_strip um"
+
 # Route globally, and stop with the congestion map on overflow
 # Resistance-aware routing takes clock and double-spaced nets onto the upper, low-resistance layers. Without it, the
 # router took clknet_5_1_0_core_clk from (44, 60) um round the north end of posted bank 0's macro on M4 and M5,
@@ -68,9 +83,13 @@ set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
 # Hold repair is bounded, because on the unbalanced tree of earlier runs it took about a second an endpoint and
 # after 55 minutes and 2,700 endpoints had stopped gaining, and in run 023 it held one endpoint at -23.7 ps from
 # its first few hundred iterations to its 3,000th.
-repair_timing -setup -repair_tns 10 -verbose
+# Setup is repaired to a margin of 40 ps and hold to 25 ps, since detailed routing took 37.4 ps of setup and 21.1 ps of
+# hold from what global route read in run 033 (+0.4 to -37.0, +10.0 to -11.1 ps)
+# Buffer removal is skipped: in run 033 it took place17031 out of the scan-enable tree, and the BUFx12f that was left
+# drove 104 SE pins over 82.6 x 27.5 um, 129 pins over the slew limit that no later step repaired.
+repair_timing -setup -setup_margin 40 -repair_tns 10 -skip_buffer_removal -verbose
 set before_hold [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin 10 -max_iterations 1000 -verbose
+repair_timing -hold -hold_margin 25 -max_iterations 1000 -verbose
 puts "grt: [expr {[llength [[ord::get_db_block] getInsts]] - $before_hold}] hold buffers"
 global_route -start_incremental
 detailed_placement
@@ -79,10 +98,16 @@ check_placement -verbose
 
 # Repair setup once more on the rerouted nets, then the hold that it broke, because legalizing the hold buffers
 # moved cells up to 20.8 um and took the worst path from -11.7 to -124.2 ps after rerouting (run 024)
+# Repair slew and capacitance again on the rerouted nets first, with test_mode and the BIST select free as above
 estimate_parasitics -global_routing
 eco_report grt_rerouted
-repair_timing -setup -repair_tns 10 -verbose
-repair_timing -hold -hold_margin 10 -max_iterations 300 -verbose
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_pins u_mbist/u_select_buf/Y]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
+repair_timing -setup -setup_margin 40 -repair_tns 10 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 25 -max_iterations 300 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/congestion_repair2.rpt -resistance_aware
