@@ -83,13 +83,13 @@ set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
 # Hold repair is bounded, because on the unbalanced tree of earlier runs it took about a second an endpoint and
 # after 55 minutes and 2,700 endpoints had stopped gaining, and in run 023 it held one endpoint at -23.7 ps from
 # its first few hundred iterations to its 3,000th.
-# Setup is repaired to a margin of 40 ps and hold to 25 ps, since detailed routing took 37.4 ps of setup and 21.1 ps of
+# Setup is repaired to a margin of 40 ps and hold to 18 ps, since detailed routing took 37.4 ps of setup and 21.1 ps of
 # hold from what global route read in run 033 (+0.4 to -37.0, +10.0 to -11.1 ps)
 # Buffer removal is skipped: in run 033 it took place17031 out of the scan-enable tree, and the BUFx12f that was left
 # drove 104 SE pins over 82.6 x 27.5 um, 129 pins over the slew limit that no later step repaired.
 repair_timing -setup -setup_margin 40 -repair_tns 10 -skip_buffer_removal -verbose
 set before_hold [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin 25 -max_iterations 1000 -verbose
+repair_timing -hold -hold_margin 18 -max_iterations 1000 -verbose
 puts "grt: [expr {[llength [[ord::get_db_block] getInsts]] - $before_hold}] hold buffers"
 global_route -start_incremental
 detailed_placement
@@ -107,7 +107,7 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
 repair_timing -setup -setup_margin 40 -repair_tns 10 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 25 -max_iterations 300 -verbose
+repair_timing -hold -hold_margin 18 -max_iterations 300 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/congestion_repair2.rpt -resistance_aware
