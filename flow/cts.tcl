@@ -258,14 +258,9 @@ estimate_parasitics -placement
 report_stage "after the tree"
 report_sink_classes
 
-# Repair slew and capacitance left after the tree, with test_mode and the BIST select free, because repair_design
-# skips nets that the functional case analysis holds constant, and those switch in the other modes
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_pins u_mbist/u_select_buf/Y]
+# Repair slew and capacitance left after the tree
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
+repair_design_all_modes 20
 detailed_placement
 estimate_parasitics -placement
 

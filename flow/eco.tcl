@@ -130,12 +130,8 @@ foreach net [$block getNets] {
 }
 puts "eco: $split_leaves clock leaves split"
 
-# Repair slew first, with test_mode and the BIST select free as in the earlier stages
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_pins u_mbist/u_select_buf/Y]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
+# Repair slew first
+repair_design_all_modes 10
 repair_timing -setup -repair_tns 10 -max_iterations 2000 -verbose
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 5 -max_iterations 4000 -verbose

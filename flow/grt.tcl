@@ -70,21 +70,14 @@ report_clock_spread core_clk "global route"
 report_clock_spread cfg_clk "global route"
 eco_report grt_before
 
-# Repair with global-route parasitics, with test_mode and the BIST select free for slew, because repair_design
-# skips nets that the functional case analysis holds constant
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_pins u_mbist/u_select_buf/Y]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
+# Repair slew and capacitance with global-route parasitics
+repair_design_all_modes 20
 
-# Repair the worst tenth of the failing setup endpoints, then hold at both corners, and reroute the nets that
-# legalization moved
-# Hold repair is bounded, because on the unbalanced tree of earlier runs it took about a second an endpoint and
-# after 55 minutes and 2,700 endpoints had stopped gaining, and in run 023 it held one endpoint at -23.7 ps from
-# its first few hundred iterations to its 3,000th.
-# Setup is repaired to a margin of 40 ps and hold to 18 ps, since detailed routing took 37.4 ps of setup and 21.1 ps of
-# hold from what global route read in run 033 (+0.4 to -37.0, +10.0 to -11.1 ps)
+# Repair the worst tenth of the failing setup endpoints to a margin of 40 ps, then hold at both corners to 18 ps,
+# and reroute the nets that legalization moved
+# Detailed routing took 37.4 ps of setup and 21.1 ps of hold from what global route read in run 033. A hold margin
+# of 25 ps asked for 10,410 endpoints, and its repair, at about 90 endpoints a minute and past its -max_iterations,
+# was stopped after 57 minutes (run 034).
 # Buffer removal is skipped: in run 033 it took place17031 out of the scan-enable tree, and the BUFx12f that was left
 # drove 104 SE pins over 82.6 x 27.5 um, 129 pins over the slew limit that no later step repaired.
 repair_timing -setup -setup_margin 40 -repair_tns 10 -skip_buffer_removal -verbose
@@ -98,14 +91,10 @@ check_placement -verbose
 
 # Repair setup once more on the rerouted nets, then the hold that it broke, because legalizing the hold buffers
 # moved cells up to 20.8 um and took the worst path from -11.7 to -124.2 ps after rerouting (run 024)
-# Repair slew and capacitance again on the rerouted nets first, with test_mode and the BIST select free as above
+# Repair slew and capacitance again on the rerouted nets first
 estimate_parasitics -global_routing
 eco_report grt_rerouted
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_pins u_mbist/u_select_buf/Y]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
+repair_design_all_modes 20
 repair_timing -setup -setup_margin 40 -repair_tns 10 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 18 -max_iterations 300 -verbose
 global_route -start_incremental

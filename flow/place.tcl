@@ -62,14 +62,9 @@ repair_design -slew_margin 20 -cap_margin 20
 # Legalize
 detailed_placement
 
-# Repair the slew that legalization leaves with test_mode and the BIST select free, because repair_design skips
-# nets that the functional case analysis holds constant, and those switch in scan shift and memory BIST
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_pins u_mbist/u_select_buf/Y]
+# Repair the slew that legalization leaves
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
+repair_design_all_modes 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose

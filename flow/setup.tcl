@@ -33,3 +33,13 @@ foreach {corner kit_corner} {slow SS fast FF} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Repair slew and capacitance with test_mode and the BIST select free, because repair_design skips nets that the
+# functional case analysis holds constant, and those switch in scan shift and memory BIST
+proc repair_design_all_modes {margin} {
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_pins u_mbist/u_select_buf/Y]
+  repair_design -slew_margin $margin -cap_margin $margin
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_pins u_mbist/u_select_buf/Y]
+}
