@@ -53,4 +53,9 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 033    87fc763            Global route (grt.odb)              0.4      0.0      10.0      0         n/a        33,772
 033    87fc763            Detailed route, flow extraction     -37.0    -1.6     -11.1     0         3          33,772
 033    a051ed7            Whole sign-off of the routed block  -37.0    -1.0     -11.3     0         3          33,772
+034    7aa4022            Global route, stopped in hold fix   -46.6    -8.5     4.8       0         n/a        n/a
+034    7aa4022 + work     Global route, 12 ps hold margin     28.5     0.0      12.0      0         n/a        33,801
+034    2967ca1            Global route (grt.odb)              35.4     0.0      18.0      0         n/a        34,036
+034    2967ca1            Detailed route, flow extraction     -4.4     -0.02    -1.4      0         3          34,036
+034    2967ca1            Sign-off: slack, electrical, lvs    -3.8     -0.005   -1.4      0         3          34,036
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

@@ -5,7 +5,7 @@ headers against the receives that the host has posted, keeps unmatched RTS as un
 match, and counts get completions against programmed thresholds that fire triggers. It is one flat ASAP7 block
 with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99,000 standard cells.
 
-![Routed block, run 033 (commit a051ed7, not signed off): signal routing by layer and the SRAM macros (make layout-views LAYOUT_TAG=_033)](runs/img/routed_033.png)
+![Routed block, run 034 (flow of commit 2967ca1, not signed off): signal routing by layer and the SRAM macros (make layout-views LAYOUT_TAG=_034)](runs/img/routed_034.png)
 
 ## Release 1.0
 
@@ -47,8 +47,18 @@ die's 630 windows, did not meet the violations ("remove the row"). The row is no
 read it. Setup misses by 37.0 ps at SS (92 endpoints, 0.97 ns; release 1.0: 111.7 ps, 1,604 endpoints), hold by
 11.3 ps at FF from the scan input scan_in[5], 121 pins miss the slew limit at SS (532), nearly all scan-enable
 pins, and the router left an M6 short and two spacing violations at the east edge of the mirrored `u_pg_wide`
-macro, which LVS reports. The design is **not signed off**; the figures in the table below are run 033's where a
-row names it.
+macro, which LVS reports.
+
+Run 034 (runs/034-global-route-repair-margins.rst) is the flow of commit 2967ca1 on run 033's tree, in a build
+folder that took synthesis to the tree by content key, so it is not a clean-checkout run either. Its grt stage
+repairs setup to a 40 ps margin and hold to 18 ps, no longer removes buffers in setup repair (which in run 033
+had merged two scan-enable nets into one net of 104 SE pins), and repairs slew again after the first reroute.
+Global route read +35.4 ps setup and +18.0 ps hold with no slew miss; the route stage's extraction read -4.4 ps
+and -1.4 ps. No whole sign-off ran: slack, electrical and lvs were signed off alone on its final database, and
+clocks and routing beside them. Electrical passes at every corner and mode (worst slew 0.312 ns against 0.32),
+setup misses by 3.8 ps at SS on two endpoints, hold by 1.4 ps at FF on two, and the router left three violations
+at the same macro edge, two of them M6 shorts that LVS reports. The design is **not signed off**; the figures in
+the table below are run 034's or run 033's where a row names it.
 
 ## RTL freeze
 
@@ -73,15 +83,15 @@ after synthesis, and the starting utilization on the frozen outline rises to 55.
 | RTS in to get request out, uncontended | at most 10 cycles | 8 cycles | bench `+test=latency`, commit af49513 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (90% and 100%) | signoff mutants, run 028 (c1b513c) |
 | Coverage, lines and branches | 90% each | 100% and 99.8% | signoff coverage, run 028 (c1b513c) |
-| Setup, every mode, with OCV | 0 ps | run 033 sign-off: -37.0 ps at SS in func and mbist (92 endpoints, 0.97 ns), +177.6 ps at TT, +243.9 ps at FF, scan_shift met; +0.4 ps at global route | run 033 (a051ed7) |
+| Setup, every mode, with OCV | 0 ps | run 034 sign-off of slack alone: -3.8 ps at SS in func and mbist (2 endpoints, 5.4 ps), +199.4 ps at TT, +267.9 ps at FF, scan_shift met; +35.4 ps at global route; run 033: -37.0 ps | run 034 (2967ca1) |
 | Setup, release 1.0 | 0 ps | sign-off: -111.7 ps at SS in func and mbist (1,604 endpoints, 30.36 ns), +136.4 ps at TT, +228.6 ps at FF, scan_shift met; the flow's extraction after routing reads the same; -27.9 ps at global route | run 028 (c1b513c) |
-| Hold, every mode | 0 ps | run 033 sign-off: -11.3 ps at FF, -6.1 ps at SS, -7.6 ps at TT (8 endpoints at FF, all from scan_in[5]); 10,056 hold buffers from the cts stage, 326 from cts_scan and 34 from global route | run 033 (a051ed7) |
+| Hold, every mode | 0 ps | run 034 sign-off of slack alone: -1.4 ps at FF (2 endpoints), +15.7 ps at SS, +7.7 ps at TT; 2,543 hold buffers from global route at an 18 ps margin; run 033: -11.3 ps at FF | run 034 (2967ca1) |
 | Hold, release 1.0 | 0 ps | sign-off: -8.2 ps at FF in every mode (23 endpoints in func), +10.5 ps at SS, +5.1 ps at TT; removal met; 11,837 hold buffers from the cts stage and 606 from global route | run 028 (c1b513c) |
-| Clock skew, each tree, SS | at most 50 ps | core_clk 91.3 ps, cfg_clk 26.1 ps (sign-off SPEF); release 1.0: 118.9 ps | run 033, `make clock-tree` |
+| Clock skew, each tree, SS | at most 50 ps | core_clk 91.3 ps, cfg_clk 26.1 ps (sign-off SPEF); run 034 on the route stage's SPEF: 96.1 ps and 26.8 ps; release 1.0: 118.9 ps | run 033, `make clock-tree` |
 | Clock skew, release 1.0 | at most 50 ps | core_clk 118.9 ps, cfg_clk 25.0 ps (sign-off SPEF); run 019: 230.8 ps | run 028, `make clock-tree` |
-| Insertion delay, SS | at most 400 ps | core_clk 415.8 ps, cfg_clk 381.4 ps (sign-off SPEF); release 1.0: 464.3 ps | run 033, `make clock-tree` |
+| Insertion delay, SS | at most 400 ps | core_clk 415.8 ps, cfg_clk 381.4 ps (sign-off SPEF); run 034 on the route stage's SPEF: 424.4 ps and 385.6 ps; release 1.0: 464.3 ps | run 033, `make clock-tree` |
 | Insertion delay, release 1.0 | at most 400 ps | core_clk 464.3 ps, cfg_clk 364.9 ps (sign-off SPEF); run 019: 577.4 ps | run 028, `make clock-tree` |
-| SLVT share | at most 35% | 6.41% of the final netlist's 121,790 cells (release 1.0: 6.85%) | run 033, `make slvt-share` |
+| SLVT share | at most 35% | 6.67% of the final netlist's 125,228 cells (run 033: 6.41%, release 1.0: 6.85%) | run 034, `make slvt-share` |
 | Starting utilization | 54% | 55.07% on the frozen outline after the RTL change (53.99% in run 019); 59.4% after routing (sign-off) | run 028, `make utilization` |
 | Static IR drop at 1.25 x virus power | 3% per rail (sign-off: 2.4% at the virus power) | sign-off at the virus power: 2.30% VDD (16.1 mV), 2.08% VSS, worst at the register-file macros' pins; 2.87% and 2.60% at 1.25 times by linear scaling (doc/ir_report.rst) | run 028 (c1b513c) |
 | Cells | 104,000 ceiling, about 52,000 planned | 103,059 after synthesis; 95,053 logic cells in the final netlist, buffers and ties aside (sign-off size); 121,180 placed cells | run 028 |
@@ -103,11 +113,11 @@ goals. On its database and netlist the SLVT share (6.85%) and the four-state res
 bist-sim` passes all 14 memories (zero delay, 160 s), `make virus-activity` writes the virus run's activity
 (1,000 s), `make check-views` passes on its views, and the scan shift simulation, once fixed, shifts all 32 chains (922 cycles).
 
-Open after run 033, each listed in signoff/pending with its figure, its attempts and its cause: setup at SS
-(-37.0 ps, 92 endpoints), hold at FF from scan_in[5] (-11.3 ps), signal slew on 121 pins at SS (nearly all
-scan-enable pins), the router's three violations at the east edge of `u_pg_wide` with the M6 short that LVS
-reports, the clock trees' skew and insertion delay (91.3 ps and 415.8 ps at SS), and the starting utilization.
-Clock slew at TT passes in run 033. Release 1.0's open items were:
+Open after run 034, each listed in signoff/pending with its figure, its attempts and its cause: setup at SS
+(-3.8 ps, 2 endpoints), hold at FF (-1.4 ps, 2 endpoints), the router's three violations at the east edge of
+`u_pg_wide` with the two M6 shorts that LVS reports, the clock trees' skew and insertion delay (best 91.3 ps and
+415.8 ps at SS, run 033), and the starting utilization. Signal slew passes in run 034, and clock slew at TT in
+run 033. Release 1.0's open items were:
 
 - setup at SS in func and mbist (-111.7 ps, 1,604 endpoints) and hold at FF (-8.2 ps, 23 endpoints);
 - clock slew at TT on 170 register clock pins (78.4 ps against 60), behind clock gate clones whose size does not
@@ -145,7 +155,7 @@ because Icarus cannot annotate this flat netlist in reasonable time.
 ## Known weaknesses
 
 - The detailed router needs 44 to 48 GB on this 47 GB machine and pages about 1 to 6 GB into a swap file
-  (release 1.0: peak 47.8 GB, 84 minutes). Its memory grows with the wire shapes in the design: 4.5 GB at the
+  (release 1.0: peak 47.8 GB, 84 minutes; run 034: 47.8 GB, 118.5 minutes, up to 3 GB in swap). Its memory grows with the wire shapes in the design: 4.5 GB at the
   start of its first pass, 43.5 GB at its end, and 20 to 36 GB before any routing when 2.9 million shapes were
   held as special wires. Neither the thread count nor the allocator changes it (jemalloc: 13.7 GB against 15.0 GB
   at 10% of the pass; runs 022, 025, 026 and 029). An ECO route therefore costs a whole route's memory.
@@ -160,20 +170,29 @@ because Icarus cannot annotate this flat netlist in reasonable time.
   specification states each).
 - Three mutants survive with a written argument (doc/specification.rst, verification plan). The virus run's power
   window includes its setup and drain cycles.
-- Hold repair at global route is bounded (1,000 and 300 iterations); in release 1.0 it left +10.0 ps.
+- Hold repair at global route is given 1,000 and 300 iterations, but `-max_iterations` did not stop it: at a
+  25 ps margin it had run 5,020 iterations in 57 minutes when it was stopped (run 034).
+- The flow's constraints leave `scan_en` free, so that shift paths get hold repair, and so time the scan-enable
+  paths in the functional setup as well, which sign-off's func mode holds constant. In run 034 they were the end
+  of setup repair at global route (+6.5 ps against a 40 ps margin) and two of the three worst setup endpoints
+  after routing.
 - The sign-off lock check reads the locked limits' source beside the checkout, so a run made in a worktree
   elsewhere (run 025) reports it not applicable; release 1.0 ran in the checkout and passed it.
-- Run 033 left three router violations at the east edge of the mirrored `u_get/u_pg_wide` macro after 30
-  routing passes (M2 and M4 spacing to the macro, and an M6 short that LVS reports); run 030 left one there, and
-  release 1.0 none. With resistance-aware global routing the router reached 3 at its 15th pass and kept them,
-  where release 1.0 reached 0 at its 8th. Sign-off's DRC deck samples 126 of the die's 630 windows and did not
-  meet them; the routing check and LVS did.
+- Runs 033 and 034 left three router violations at the east edge of the mirrored `u_get/u_pg_wide` macro after
+  30 routing passes (run 033: M2 and M4 spacing to the macro and an M6 short; run 034: two M6 shorts and M4
+  spacing, at other heights); run 030 left one there, and release 1.0 none. Halving the global router's capacity
+  in a 3 um strip beside the edge (run 034) did not move them. Their nets cross the macro, or run past it, to
+  cells placed just beside its pin edge, which alone faces the logic across a 2 um halo. Sign-off's DRC deck
+  samples 126 of the die's 630 windows and did not meet them; the routing check and LVS did.
 - Run 033's sign-off read a pending row under drc for the router's violations, which belong to the routing
   check, so it ended in SIGNOFF FAIL rather than OPEN; the corrected rows have not been read by a sign-off.
 - Run 033 changed two things after run 031 (tree buffers moved across macros, resistance-aware global routing);
   the buffer move was not measured on its own with the new router setting.
-- Run 033 is not from a clean checkout: its build folder took synthesis to the tree from run 032 by content key.
-- CI took 25.6 minutes on its last landing (58d9162), over its 20-minute aim; the placement stage is most of it.
+- Runs 033 and 034 are not from a clean checkout: their build folders took synthesis to the tree from run 032 by
+  content key.
+- The flow at this commit differs from run 034's (2967ca1) by one procedure for slew repair in every stage
+  (045d2a2), which only CI's placement stage has run.
+- CI took 1,357 s on its last landing (1a630a2), over its 20-minute aim; the placement stage is most of it.
 - The layout pictures infer the unit of cells that synthesis named without one, and label the north row's
   narrow UD and PG halves like the wide ones in the south row.
 - The Liberty and LEF loading is repeated in several scripts (flow/setup.tcl, flow/views.tcl,
@@ -193,7 +212,9 @@ signoff/pending is reported as a listed miss and does not fail CI; today that is
 utilization. `.ci/run` from a fresh clone of commit efa05bb, with an empty build folder and an empty HOME, passed (5 passed,
 0 failed, floorplan-check listed) in 24.4 minutes on this machine while a tree probe shared it; placement took
 21.8 of them, so CI is over its 20-minute aim. CI on commit c1b513c, the release commit, passed in 1,238 s (20.6
-minutes).
+minutes), and on its last landing (1a630a2) in 1,357 s. In a fresh worktree of commit 7aa4022 with an empty build
+folder and an empty HOME, beside a global route, its steps took 1,233 s, 1,090 s of them in `make place`, of which
+global placement up to the scan stitching is about 760 s.
 
 Other targets:
 
@@ -216,7 +237,7 @@ Other targets:
 | `make signoff` | every stage to GDS and the views, then the whole sign-off run and the project's own checks |
 
 `make signoff` runs sign-off with `--record`, which writes the run's main figures to runs/signoff.csv (generated;
-the committed copy is from release 1.0, run 028); sign-off's record check compares a later run with them. Build results go to
+the committed copy is from run 033's sign-off at commit a051ed7); sign-off's record check compares a later run with them. Build results go to
 `build/`. Don't use `make -n`: some recipes run sub-makes, which make then executes.
 
 ## Tools
