@@ -179,6 +179,17 @@ Worst slew                                      0.593 ns (SE pin)           0.31
 LVS shorts                                      1                           2
 =============================================  ==========================  ==========================
 
+The clocks check, alone, ended in SIGNOFF FAIL on the three pins that the probe had found:
+
+::
+
+   FAIL  clocks       18 of 21 items passed, 2788 s
+           fail slew/func/TT: 62.059 ps (at most 60), u_regs/g_trigger[14].descriptor[28]$_SDFF_PN0_/CLK; 3 of 20816 pins over
+
+The pin's register hangs on the clock gate ``u_regs/g_trigger[14].u_gate/u_icg`` itself (ICGx5, 16 registers over
+22.2 x 14.9 um, this one 21 um from the gate). Run 033 passed with 56.7 ps on the same tree, so the change came
+with this run's global-route repair or detailed route; which was not traced. A clocks row is added.
+
 The scan-enable misses are gone at every corner and mode, so the electrical row is removed. Setup misses by
 3.8 ps on two endpoints, the posted banks' write data register ``macro_wdata_q[32]``, and hold by 1.4 ps on a
 scan input (SI) at FF. Both are within what a repair after detailed routing would take, but no such repair runs

@@ -58,4 +58,5 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 034    2967ca1            Global route (grt.odb)              35.4     0.0      18.0      0         n/a        34,036
 034    2967ca1            Detailed route, flow extraction     -4.4     -0.02    -1.4      0         3          34,036
 034    2967ca1            Sign-off: slack, electrical, lvs    -3.8     -0.005   -1.4      0         3          34,036
+034    2967ca1            Sign-off: clocks alone (FAIL)       n/a      n/a      n/a       n/a       n/a        34,036
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

@@ -56,8 +56,9 @@ had merged two scan-enable nets into one net of 104 SE pins), and repairs slew a
 Global route read +35.4 ps setup and +18.0 ps hold with no slew miss; the route stage's extraction read -4.4 ps
 and -1.4 ps. No whole sign-off ran: slack, electrical and lvs were signed off alone on its final database, and
 clocks and routing beside them. Electrical passes at every corner and mode (worst slew 0.312 ns against 0.32),
-setup misses by 3.8 ps at SS on two endpoints, hold by 1.4 ps at FF on two, and the router left three violations
-at the same macro edge, two of them M6 shorts that LVS reports. The design is **not signed off**; the figures in
+setup misses by 3.8 ps at SS on two endpoints, hold by 1.4 ps at FF on two, clock slew at TT by 2.1 ps on three
+register clock pins (run 033 passed it), and the router left three violations at the same macro edge, two of them
+M6 shorts that LVS reports. The design is **not signed off**; the figures in
 the table below are run 034's or run 033's where a row names it.
 
 ## RTL freeze
@@ -115,9 +116,9 @@ bist-sim` passes all 14 memories (zero delay, 160 s), `make virus-activity` writ
 
 Open after run 034, each listed in signoff/pending with its figure, its attempts and its cause: setup at SS
 (-3.8 ps, 2 endpoints), hold at FF (-1.4 ps, 2 endpoints), the router's three violations at the east edge of
-`u_pg_wide` with the two M6 shorts that LVS reports, the clock trees' skew and insertion delay (best 91.3 ps and
-415.8 ps at SS, run 033), and the starting utilization. Signal slew passes in run 034, and clock slew at TT in
-run 033. Release 1.0's open items were:
+`u_pg_wide` with the two M6 shorts that LVS reports, clock slew at TT on three pins (62.1 ps), the clock trees'
+skew and insertion delay (best 91.3 ps and 415.8 ps at SS, run 033), and the starting utilization. Signal slew
+passes in run 034, and clock slew at TT passed in run 033. Release 1.0's open items were:
 
 - setup at SS in func and mbist (-111.7 ps, 1,604 endpoints) and hold at FF (-8.2 ps, 23 endpoints);
 - clock slew at TT on 170 register clock pins (78.4 ps against 60), behind clock gate clones whose size does not
@@ -191,7 +192,7 @@ because Icarus cannot annotate this flat netlist in reasonable time.
 - Runs 033 and 034 are not from a clean checkout: their build folders took synthesis to the tree from run 032 by
   content key.
 - The flow at this commit differs from run 034's (2967ca1) by one procedure for slew repair in every stage
-  (045d2a2), which only CI's placement stage has run.
+  (045d2a2), which only the placement stage has run (CI in a worktree, 1,525 s).
 - CI took 1,357 s on its last landing (1a630a2), over its 20-minute aim; the placement stage is most of it.
 - The layout pictures infer the unit of cells that synthesis named without one, and label the north row's
   narrow UD and PG halves like the wide ones in the south row.
@@ -214,7 +215,9 @@ utilization. `.ci/run` from a fresh clone of commit efa05bb, with an empty build
 21.8 of them, so CI is over its 20-minute aim. CI on commit c1b513c, the release commit, passed in 1,238 s (20.6
 minutes), and on its last landing (1a630a2) in 1,357 s. In a fresh worktree of commit 7aa4022 with an empty build
 folder and an empty HOME, beside a global route, its steps took 1,233 s, 1,090 s of them in `make place`, of which
-global placement up to the scan stitching is about 760 s.
+global placement up to the scan stitching is about 760 s. On commit 045d2a2 (the same tree as this commit's
+flow) in the same way, beside three sign-off runs, it passed (5 passed, 0 failed, floorplan-check listed) in
+1,525 s, 1,362 s of them in `make place`.
 
 Other targets:
 
