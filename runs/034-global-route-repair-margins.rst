@@ -151,8 +151,8 @@ Sign-off, in part
 
 There was no time left in the session for a whole sign-off (about 87 minutes with the own checks). After
 ``make final``, ``signoff run signoff/waitara_rme.toml --only slack,electrical,lvs`` ran in the worktree with its
-own ``--out``, and ``--only clocks`` and ``--only routing`` beside it, each with its own folder. The first ended
-in SIGNOFF FAIL, which the pending rows of the time explain (figures in ns):
+own ``--out``, and ``--only clocks`` and ``--only routing`` beside it, each with its own folder. The worktree held
+the pending rows of commit 7aa4022, which are run 033's. The first ended in SIGNOFF FAIL (figures in ns):
 
 ::
 
@@ -189,6 +189,15 @@ The clocks check, alone, ended in SIGNOFF FAIL on the three pins that the probe 
 The pin's register hangs on the clock gate ``u_regs/g_trigger[14].u_gate/u_icg`` itself (ICGx5, 16 registers over
 22.2 x 14.9 um, this one 21 um from the gate). Run 033 passed with 56.7 ps on the same tree, so the change came
 with this run's global-route repair or detailed route; which was not traced. A clocks row is added.
+
+The routing check, alone, found the router's three violations and nothing else, and ended OPEN on the routing row
+(1,285 s):
+
+::
+
+   OPEN  routing      3 of 6 items passed, 1285 s
+           fail rules/Metal_Spacing/M4: 1 ... inst:u_get/u_pg_wide/u_macro and net33002 at 270.195 56.988 um
+           fail rules/Short/M6: 2 ... net10553 and net33299 at 270.252 64.400 um, net13990 and net32578 at 270.224 62.736 um
 
 The scan-enable misses are gone at every corner and mode, so the electrical row is removed. Setup misses by
 3.8 ps on two endpoints, the posted banks' write data register ``macro_wdata_q[32]``, and hold by 1.4 ps on a

@@ -59,4 +59,5 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 034    2967ca1            Detailed route, flow extraction     -4.4     -0.02    -1.4      0         3          34,036
 034    2967ca1            Sign-off: slack, electrical, lvs    -3.8     -0.005   -1.4      0         3          34,036
 034    2967ca1            Sign-off: clocks alone (FAIL)       n/a      n/a      n/a       n/a       n/a        34,036
+034    2967ca1            Sign-off: routing alone (OPEN)      n/a      n/a      n/a       0         3          34,036
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

@@ -186,7 +186,9 @@ because Icarus cannot annotate this flat netlist in reasonable time.
   cells placed just beside its pin edge, which alone faces the logic across a 2 um halo. Sign-off's DRC deck
   samples 126 of the die's 630 windows and did not meet them; the routing check and LVS did.
 - Run 033's sign-off read a pending row under drc for the router's violations, which belong to the routing
-  check, so it ended in SIGNOFF FAIL rather than OPEN; the corrected rows have not been read by a sign-off.
+  check, so it ended in SIGNOFF FAIL rather than OPEN. Run 034's partial sign-offs (slack, electrical, lvs,
+  clocks and routing, each alone) read the corrected rows with run 033's text; no whole sign-off has read the
+  rows of this commit.
 - Run 033 changed two things after run 031 (tree buffers moved across macros, resistance-aware global routing);
   the buffer move was not measured on its own with the new router setting.
 - Runs 033 and 034 are not from a clean checkout: their build folders took synthesis to the tree from run 032 by
