@@ -149,7 +149,7 @@ limit, with the tree unchanged from run 033, was not traced.
 Sign-off, in part
 -----------------
 
-There was no time left in the session for a whole sign-off (about 87 minutes with the own checks). After
+No whole sign-off was run for this database (about 87 minutes with the own checks). After
 ``make final``, ``signoff run signoff/waitara_rme.toml --only slack,electrical,lvs`` ran in the worktree with its
 own ``--out``, and ``--only clocks`` and ``--only routing`` beside it, each with its own folder. The worktree held
 the pending rows of commit 7aa4022, which are run 033's. The first ended in SIGNOFF FAIL (figures in ns):
