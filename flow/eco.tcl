@@ -1,11 +1,12 @@
-# Waitara-RME ECO on the routed database: the last clock-slew, setup and hold misses, closed by threshold-voltage
-# swaps alone, on the extracted parasitics of the routed wires
+# Waitara-RME ECO on the routed database: the last clock-slew, slew, setup and hold misses, closed by
+# threshold-voltage swaps alone, on the extracted parasitics of the routed wires
 # The kit draws the R, L and SL cells of one size alike but for their implant layers, so a swap keeps every pin
 # and wire where it is, and the database needs no routing after it. A routing session on the routed database took
 # 27 GB by a tenth of its first pass for 125 cleared nets, more than a whole route (run 035; runs 026 and 029).
 
+# Start from the clock balance of flow/eco_clock.tcl, whose swaps move the clock arrivals that this stage times
 source flow/setup.tcl
-read_db build/flow/routed.odb
+read_db build/flow/eco_clock.odb
 set ::clock_tree_built 1
 read_sdc flow/flow.sdc
 set_propagated_clock [all_clocks]
@@ -111,20 +112,79 @@ dict for {name driver} $slow_drivers {
 }
 puts "eco: [swap_count clock] clock drivers to a faster threshold voltage"
 
+# Slew: the driver of each net with a pin over its slew limit goes one threshold voltage faster, for up to three
+# rounds, since a faster flavour drives a sharper edge
+# Run 037's route left 55 pins, nearly all on scan-enable nets, up to 44.8 ps over the 320 ps limit at SS, and
+# three swaps left 28 of them up to 31.6 ps over, behind two drivers with no faster flavour.
+proc slew_drivers {} {
+  global block
+  set report_file [file join [pwd] build/flow/eco_slew.rpt]
+  report_check_types -max_slew -violators > $report_file
+  set drivers [dict create]
+  set source [open $report_file]
+  foreach line [split [read $source] \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set split [string last / $name]
+    if {$split < 0} {
+      set term [$block findBTerm $name]
+    } else {
+      set inst [$block findInst [string map {/ \\/ [ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]]
+      if {$inst eq "NULL"} { error "eco: no instance for the slew violator $name" }
+      set term [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    }
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "eco: no net at the slew violator $name" }
+    set driver [[$term getNet] getFirstOutput]
+    if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+  }
+  close $source
+  file delete $report_file
+  return $drivers
+}
+proc repair_slew {label} {
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers [slew_drivers]
+    if {[dict size $drivers] == 0} break
+    set swapped 0
+    dict for {name driver} $drivers {
+      set master [vt_master $driver 1]
+      if {$master eq "NULL"} continue
+      vt_swap $driver $master $label
+      incr swapped
+    }
+    if {$swapped == 0} break
+  }
+  puts "eco: [swap_count $label] net drivers to a faster threshold voltage for slew, [dict size [slew_drivers]] drivers left"
+}
+repair_slew slew
+
 # Setup at SS: on each path under the margin, the logic cell with the longest delay goes one threshold voltage
-# faster, until the path meets the margin or has no such cell left
+# faster, until the path meets the margin or has no such cell left; the launching register goes faster last, and
+# back again if any hold path from it falls under the hold margin
+proc worst_hold_slack {inst} {
+  set worst 1e6
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set slack [get_property [eco_pin $iterm] slack_min]
+    if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+  }
+  return $worst
+}
 set given_up [dict create]
 for {set round 0} {$round < 400} {incr round} {
   set path_end [next_path max slow $setup_margin $given_up]
   if {$path_end eq ""} break
   set best NULL
   set best_delay -1
+  set launch NULL
   set previous ""
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
     if {$previous ne "" && [get_property $pin direction] eq "output"} {
       set inst [eco_inst $pin]
+      if {$launch eq "NULL" && $inst ne "NULL" && ![eco_is_logic $inst] && ![[$inst getMaster] isBlock]} {
+        set launch $inst
+      }
       if {$inst ne "NULL" && [eco_is_logic $inst] && [vt_master $inst 1] ne "NULL" && $arrival - $previous > $best_delay} {
         set best $inst
         set best_delay [expr {$arrival - $previous}]
@@ -132,20 +192,28 @@ for {set round 0} {$round < 400} {incr round} {
     }
     set previous $arrival
   }
-  if {$best eq "NULL"} {
-    dict set given_up [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+  set endpoint [get_full_name [get_property $path_end endpoint]]
+  set slack [get_property $path_end slack]
+  if {$best ne "NULL"} {
+    vt_swap $best [vt_master $best 1] setup
     continue
   }
-  vt_swap $best [vt_master $best 1] setup
+  if {$launch ne "NULL" && [vt_master $launch 1] ne "NULL"} {
+    set from [$launch getMaster]
+    vt_swap $launch [vt_master $launch 1] setup
+    if {[worst_hold_slack $launch] >= $hold_margin} continue
+    vt_swap $launch $from {setup undone}
+  }
+  dict set given_up $endpoint $slack
 }
 if {$round == 400} { puts "eco: setup repair stopped after 400 rounds" }
-puts "eco: [swap_count setup] cells to a faster threshold voltage for setup"
+puts "eco: [swap_count setup] cells to a faster threshold voltage for setup, [swap_count {setup undone}] swaps undone"
 dict for {endpoint slack} $given_up { puts "eco: setup at $endpoint has no faster cell left ([format %.1f $slack] ps)" }
 
 # Hold at FF: on each path under the margin, the cell with the most setup slack goes one threshold voltage slower,
-# a logic cell or else the launching register, and last the capturing register, whose hold time differs by
-# threshold voltage; a swap goes back if its setup slack falls under the room kept, or if the endpoint's hold does
-# not improve
+# a logic cell or else the launching register, then the capturing register, whose hold time differs by threshold
+# voltage, and last the capturing register's clock driver goes one step faster; a swap goes back if its setup
+# slack falls under the room kept, or if the endpoint's hold does not improve
 # A port path has no launching register: scan_in[5] to u_get/g_entry[182].number_q[3]/SI reads +0.2 ps here
 # and -1.4 ps in sign-off, behind three R hold buffers (run 035).
 proc worst_setup_slack {inst} {
@@ -191,13 +259,37 @@ for {set round 0} {$round < 400} {incr round} {
     if {[worst_setup_slack $inst] >= $setup_room && [hold_slack $endpoint] > $before} { set fixed 1; break }
     vt_swap $inst $from undone
   }
+
+  # Last, the capturing register's clock driver one step faster, kept only if every register on its clock net keeps
+  # the setup margin and the hold margin of the paths that it launches
+  if {!$fixed && $capture ne "NULL" && [$capture findITerm CLK] ne "NULL"} {
+    set clock_net [[$capture findITerm CLK] getNet]
+    set driver [expr {$clock_net eq "NULL" ? "NULL" : [$clock_net getFirstOutput]}]
+    if {$driver ne "NULL" && [vt_master [$driver getInst] 1] ne "NULL"} {
+      set driver [$driver getInst]
+      set from [$driver getMaster]
+      vt_swap $driver [vt_master $driver 1] {hold clock}
+      set fixed [expr {[hold_slack $endpoint] > $before}]
+      foreach iterm [$clock_net getITerms] {
+        if {!$fixed} break
+        if {![$iterm isInputSignal]} continue
+        set register [$iterm getInst]
+        if {[worst_setup_slack $register] < $setup_margin || [worst_hold_slack $register] < $hold_margin} { set fixed 0 }
+      }
+      if {!$fixed} { vt_swap $driver $from undone }
+    }
+  }
   if {!$fixed} {
     dict set given_up [get_full_name $endpoint] $before
   }
 }
 if {$round == 400} { puts "eco: hold repair stopped after 400 rounds" }
-puts "eco: [swap_count hold] cells to a slower threshold voltage for hold, [swap_count undone] swaps undone"
-dict for {endpoint slack} $given_up { puts "eco: hold at $endpoint has no slower cell left ([format %.1f $slack] ps)" }
+puts "eco: [swap_count hold] cells to a slower threshold voltage for hold, [swap_count {hold clock}] clock drivers faster,\
+  [swap_count undone] swaps undone"
+dict for {endpoint slack} $given_up { puts "eco: hold at $endpoint has no swap left ([format %.1f $slack] ps)" }
+
+# Slew again, where a hold swap slowed a net's driver
+repair_slew {slew after hold}
 
 # List every swap and write the database, whose wires are those of the route stage; flow/eco_report.tcl times it
 # in a session of its own, because this session's last report read -1464.3 ps of setup where a new session on the

@@ -98,10 +98,18 @@ $(FLOW_BUILD)/route.key: $(FLOW_BUILD)/grt.odb flow/setup.tcl flow/route.tcl flo
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/route.key
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/route.log flow/route.tcl
 
-# Timing ECO on extracted parasitics: threshold-voltage swaps for clock slew, setup and hold, with every wire kept,
-# and its report in a session of its own
-$(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/routed.odb flow/setup.tcl flow/eco.tcl flow/eco_report.tcl flow/eco_timing.tcl \
-    flow/flow.sdc constraints/waitara_rme_func.sdc FORCE
+# Clock balance on the routed database: threshold-voltage swaps in the tree for its skew and insertion targets
+$(FLOW_BUILD)/eco_clock.key: $(FLOW_BUILD)/routed.odb flow/eco_clock.tcl flow/flow.sdc \
+    constraints/waitara_rme_func.sdc FORCE
+	$(call content_key)
+
+$(FLOW_BUILD)/eco_clock.odb: $(FLOW_BUILD)/eco_clock.key
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/eco_clock.log flow/eco_clock.tcl
+
+# Timing ECO on extracted parasitics: threshold-voltage swaps for clock slew, slew, setup and hold, with every wire
+# kept, and its report in a session of its own
+$(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/eco_clock.odb flow/setup.tcl flow/eco.tcl flow/eco_report.tcl \
+    flow/eco_timing.tcl flow/flow.sdc constraints/waitara_rme_func.sdc FORCE
 	$(call content_key)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.key
