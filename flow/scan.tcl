@@ -103,8 +103,21 @@ proc connect_chain {block index members} {
   set port [$block findBTerm "scan_out\[$index\]"]
   set tie_net [$port getNet]
   $port disconnect
-  $port connect $previous
   release_tie $tie_net
+
+  # Drive the port through a buffer beside it, because the last flop's output can also feed logic
+  # Run 037's chain 22 ended on a flop whose output fed three gates, and sign-off's port check failed on scan_out[22].
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
+  set port_net [odb::dbNet_create $block scan_out_buffered_$index]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
+  set core [$block getCoreArea]
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 2000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 # Remove a tie net, and its tie cell, once nothing else hangs on it
