@@ -1073,6 +1073,12 @@ clock pins are disconnected before CTS and hung on the register tree afterwards,
 channel registers that drive its inputs. The macros and those registers are then balanced, and the macro inputs
 need few hold buffers.
 
+After detailed routing, the ECO stage balances the ``core_clk`` tree by threshold-voltage swaps of its buffers
+and clock gates, with every wire kept. One step moves a sink by about 5 ps (L to SL) or 9 ps (L to R) for each
+BUFx16f level above it, so a tree of nine levels can be moved by more than its spread. The swaps are chosen on
+the extracted wires at SS, as the targets below are measured, and a leaf whose sinks would read over 72 ps of
+slew at SS is not made slower.
+
 .. list-table:: Tree targets
    :header-rows: 1
 

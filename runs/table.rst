@@ -67,4 +67,7 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 036b   8c60577 + work     Global route 50 it., before repair  -60.9    -13.38   -26.8     0         n/a        n/a
 036c   9b651a8            Global route with repair (grt.odb)  +40.3    0        +17.7     0         n/a        34,055
 036c   9b651a8            Detailed route, stopped at pass 16  n/a      n/a      n/a       0         9          34,055
+037    9b651a8            Detailed route, flow extraction     -18.8    -0.39    +2.1      0         0          34,055
+037    4324f30            Clock balance and ECO, route SPEF   +1.2     0        +1.1      n/a       0          34,055
+037    4324f30            Whole sign-off (FAIL: electrical)   +3.9     0        +4.4      0         0          34,055
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

@@ -5,7 +5,7 @@ headers against the receives that the host has posted, keeps unmatched RTS as un
 match, and counts get completions against programmed thresholds that fire triggers. It is one flat ASAP7 block
 with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99,000 standard cells.
 
-![Routed block, run 034 (flow of commit 2967ca1, not signed off), whose wires run 035 kept: signal routing by layer and the SRAM macros (make layout-views LAYOUT_TAG=_034)](runs/img/routed_034.png)
+![Routed block, run 037 (flow of commit 9b651a8 with the ECO of 4324f30, not signed off): signal routing by layer and the SRAM macros (make layout-views LAYOUT_TAG=_037)](runs/img/routed_037.png)
 
 ## Release 1.0
 
@@ -74,8 +74,20 @@ arrived 489 ps late behind one overloaded leaf. Removing synthesis's buffers at 
 utilization (54.0%) but cost global route 45 congestion iterations and 3.3% more wire, so it was taken back
 (9b651a8). Run 036c, this flow from the floorplan on, met global route (+40.3 ps setup, +17.7 ps hold, no
 overflow); its detailed route was stopped in its 17th pass of 30 with 9 violations left, held for three passes,
-before the router wrote where they lie. The design is **not signed off**; the figures in the table below are run 035's, 034's
-or 033's where a row names it.
+before the router wrote where they lie.
+
+Run 037 (runs/037-route-keepout-clock-balance.rst) routed run 036c's global route to the end: no violation after
+22 passes, in 1 h 44 min, so the keep-out at `u_pg_wide`'s pin edge cleared the violations of runs 033 and 034. The
+ECO stage then balanced the core_clk tree by threshold-voltage swaps of its buffers and clock gates (616 swaps,
+flow/eco_clock.tcl, commit 4324f30): skew from 96.5 to 53.7 ps and insertion from 419.9 to 389.7 ps at SS on the
+route SPEF, against 50 and 400 ps. Its timing swaps then met setup and hold in the flow's view. `make signoff` on
+the result, in run 036c's worktree and build folder (so not from a clean checkout), passed 27 checks, routing,
+LVS, DRC, slack, clocks and IR among them: setup +3.9 ps at SS and hold +4.4 ps at FF in every mode. It failed
+electrical: 18 scan-enable pins at SS (25 at FF) over the 0.32 ns slew limit, up to 0.3524 ns, behind two BUFx10
+drivers with 86 and 58 loads that have no faster flavour left, and the port `scan_out[22]`, which shared its net
+with logic after the chains were stitched (commit 45243a9 buffers every scan output; not yet run). The design is
+**not signed off**; the figures in the table below are run 037's unless a row names another run, and this file's
+text comes from the commit that lands run 037's record.
 
 ## RTL freeze
 
@@ -100,17 +112,17 @@ after synthesis, and the starting utilization on the frozen outline rises to 55.
 | RTS in to get request out, uncontended | at most 10 cycles | 8 cycles | bench `+test=latency`, commit af49513 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (90% and 100%) | signoff mutants, run 028 (c1b513c) |
 | Coverage, lines and branches | 90% each | 100% and 99.8% | signoff coverage, run 028 (c1b513c) |
-| Setup, every mode, with OCV | 0 ps | run 035 sign-off of slack alone, after the ECO's swaps on run 034's routed database: +9.4 ps at SS in func and mbist, +199.3 ps at TT, +266.5 ps at FF, scan_shift met; run 034 before the ECO: -3.8 ps | run 035 (a734505) |
+| Setup, every mode, with OCV | 0 ps | run 037 whole sign-off, after the ECO stage on its routed database: +3.9 ps at SS in func and mbist, +185.8 ps at TT, +258.1 ps at FF, scan_shift +1,344 ps; the route stage read -18.8 ps before the ECO; run 035: +9.4 ps | run 037 (flow of 9b651a8, ECO of 4324f30) |
 | Setup, release 1.0 | 0 ps | sign-off: -111.7 ps at SS in func and mbist (1,604 endpoints, 30.36 ns), +136.4 ps at TT, +228.6 ps at FF, scan_shift met; the flow's extraction after routing reads the same; -27.9 ps at global route | run 028 (c1b513c) |
-| Hold, every mode | 0 ps | run 035 sign-off of slack alone: +0.7 ps at FF in func and mbist, +1.0 ps in scan_shift, +19.9 ps at SS, +10.2 ps at TT; run 034 before the ECO: -1.4 ps at FF; 2,543 hold buffers from global route at an 18 ps margin | run 035 (a734505) |
+| Hold, every mode | 0 ps | run 037 whole sign-off: +4.4 ps at FF in func and mbist, +4.5 ps in scan_shift, +11.1 ps at SS, +7.6 ps at TT; run 035: +0.7 ps at FF | run 037 (4324f30) |
 | Hold, release 1.0 | 0 ps | sign-off: -8.2 ps at FF in every mode (23 endpoints in func), +10.5 ps at SS, +5.1 ps at TT; removal met; 11,837 hold buffers from the cts stage and 606 from global route | run 028 (c1b513c) |
-| Clock skew, each tree, SS | at most 50 ps | run 035 on the route stage's SPEF: core_clk 88.8 ps, cfg_clk 26.8 ps; run 033 on sign-off's SPEF: 91.3 ps and 26.1 ps; release 1.0: 118.9 ps | run 035, `make clock-tree` |
+| Clock skew, each tree, SS | at most 50 ps | run 037 on sign-off's SPEF, after the ECO stage's clock balance: core_clk 53.7 ps, cfg_clk 23.3 ps (the tree alone: 96.5 ps on the route SPEF); run 035: 88.8 ps; release 1.0: 118.9 ps | run 037, `make clock-tree` |
 | Clock skew, release 1.0 | at most 50 ps | core_clk 118.9 ps, cfg_clk 25.0 ps (sign-off SPEF); run 019: 230.8 ps | run 028, `make clock-tree` |
-| Insertion delay, SS | at most 400 ps | run 035 on the route stage's SPEF: core_clk 417.1 ps, cfg_clk 385.6 ps; run 033 on sign-off's SPEF: 415.8 ps and 381.4 ps; release 1.0: 464.3 ps | run 035, `make clock-tree` |
+| Insertion delay, SS | at most 400 ps | run 037 on sign-off's SPEF: core_clk 389.7 ps, cfg_clk 389.8 ps, met (the tree alone: 419.9 ps); run 035: 417.1 ps; release 1.0: 464.3 ps | run 037, `make clock-tree` |
 | Insertion delay, release 1.0 | at most 400 ps | core_clk 464.3 ps, cfg_clk 364.9 ps (sign-off SPEF); run 019: 577.4 ps | run 028, `make clock-tree` |
-| SLVT share | at most 35% | 6.70% of the final netlist's cells after the ECO's swaps (run 034: 6.67%, release 1.0: 6.85%) | run 035, `make slvt-share` |
+| SLVT share | at most 35% | 7.17% of the final netlist's cells after the ECO stage's swaps (run 035: 6.70%, release 1.0: 6.85%) | run 037, `make slvt-share` |
 | Starting utilization | 54% | 55.07% on the frozen outline after the RTL change (53.99% in run 019); 54.0% without synthesis's buffers (run 036, taken back for global route's congestion); 59.4% after routing (sign-off) | run 028, `make utilization` |
-| Static IR drop at 1.25 x virus power | 3% per rail (sign-off: 2.4% at the virus power) | sign-off at the virus power: 2.30% VDD (16.1 mV), 2.08% VSS, worst at the register-file macros' pins; 2.87% and 2.60% at 1.25 times by linear scaling (doc/ir_report.rst) | run 028 (c1b513c) |
+| Static IR drop at 1.25 x virus power | 3% per rail (sign-off: 2.4% at the virus power) | sign-off at the virus power: 2.30% VDD (16.1 mV), 2.09% VSS in run 037 as in release 1.0, worst at the register-file macros' pins; 2.87% and 2.60% at 1.25 times by linear scaling (doc/ir_report.rst, release 1.0) | run 037; run 028 (c1b513c) |
 | Cells | 104,000 ceiling, about 52,000 planned | 103,059 after synthesis; 95,053 logic cells in the final netlist, buffers and ties aside (sign-off size); 121,180 placed cells | run 028 |
 
 Power on the virus workload at TT is 129.3 mW, 86.2 mW of it in the macros (sign-off, run 028). The macros' power
@@ -130,10 +142,11 @@ goals. On its database and netlist the SLVT share (6.85%) and the four-state res
 bist-sim` passes all 14 memories (zero delay, 160 s), `make virus-activity` writes the virus run's activity
 (1,000 s), `make check-views` passes on its views, and the scan shift simulation, once fixed, shifts all 32 chains (922 cycles).
 
-Open after run 035, each listed in signoff/pending with its figure, its attempts and its cause: the router's three
-violations at the east edge of `u_pg_wide` with the two M6 shorts that LVS reports (run 034's wires, which run
-035 kept), the clock trees' skew and insertion delay (best 91.3 ps and 415.8 ps at SS, run 033), and the starting
-utilization. Setup, hold, clock slew and signal slew are met in run 035's sign-off of those checks. Release 1.0's open items were:
+Open after run 037, each listed in signoff/pending with its figure, its attempts and its cause: signal slew on
+18 scan-enable pins at SS behind two BUFx10 drivers and the unbuffered port `scan_out[22]` (electrical, the one
+check that run 037's sign-off failed), the core_clk skew (53.7 ps at SS against 50, after the ECO stage's clock
+balance; insertion is met), and the starting utilization. Routing, LVS, setup, hold and clock slew are met in run
+037's whole sign-off, which did not come from a clean checkout. Release 1.0's open items were:
 
 - setup at SS in func and mbist (-111.7 ps, 1,604 endpoints) and hold at FF (-8.2 ps, 23 endpoints);
 - clock slew at TT on 170 register clock pins (78.4 ps against 60), behind clock gate clones whose size does not
@@ -155,7 +168,7 @@ session of its own, repair with 20% slew and capacitance margin, two rounds of s
 route, straps of their own over the register files, and every stage after the tree reporting setup at SS and
 hold at SS and FF on the parasitics that sign-off uses.
 
-The routed wires still cost 84 ps of setup against global route. Run 029 traces that to the global router's
+The routed wires still cost setup against global route: 59.1 ps in run 037, 84 ps in release 1.0. Run 029 traces that to the global router's
 estimate, whose layer capacitances lie about 18% below the extraction's, so every repair before routing works on
 low loads; `scripts/fit_layer_rc.py` fits the values from a routed block (flow/layer_rc.tcl, generated from run
 025), and every stage from placement on uses them from commit 679ed9a (with the platform's resistance from
@@ -170,7 +183,8 @@ because Icarus cannot annotate this flat netlist in reasonable time.
 ## Known weaknesses
 
 - The detailed router needs 44 to 48 GB on this 47 GB machine and pages about 1 to 6 GB into a swap file
-  (release 1.0: peak 47.8 GB, 84 minutes; run 034: 47.8 GB, 118.5 minutes, up to 3 GB in swap). Its memory grows with the wire shapes in the design: 4.5 GB at the
+  (release 1.0: peak 47.8 GB, 84 minutes; run 034: 47.8 GB, 118.5 minutes, up to 3 GB in swap; run 037: 47.7 GB,
+  104 minutes). Its memory grows with the wire shapes in the design: 4.5 GB at the
   start of its first pass, 43.5 GB at its end, and 20 to 36 GB before any routing when 2.9 million shapes were
   held as special wires. Neither the thread count nor the allocator changes it (jemalloc: 13.7 GB against 15.0 GB
   at 10% of the pass, runs 022, 025, 026 and 029; on run 034's tree 15.7 GB against 16.5 GB, run 035). An ECO
@@ -196,27 +210,29 @@ because Icarus cannot annotate this flat netlist in reasonable time.
 - The sign-off lock check reads the locked limits' source beside the checkout, so a run made in a worktree
   elsewhere (run 025) reports it not applicable; release 1.0 ran in the checkout and passed it.
 - Runs 033 and 034 left three router violations at the east edge of the mirrored `u_get/u_pg_wide` macro after
-  30 routing passes (run 033: M2 and M4 spacing to the macro and an M6 short; run 034: two M6 shorts and M4
-  spacing, at other heights); run 030 left one there, and release 1.0 none. Halving the global router's capacity
-  in a 3 um strip beside the edge (run 034) did not move them. Their nets cross the macro, or run past it, to
-  cells placed just beside its pin edge, which alone faces the logic across a 2 um halo. Sign-off's DRC deck
-  samples 126 of the die's 630 windows and did not meet them; the routing check and LVS did. The flow keeps cells
-  5 um from that edge from commit 170b380 on; run 036c's detailed route with it was stopped in its 17th
-  pass with 9 violations, whose places it had not yet written.
+  30 routing passes, on nets to cells placed just beside its pin edge, which alone faces the logic across a 2 um
+  halo. With cells kept 5 um from that edge (commit 170b380), run 037 routed with none. Sign-off's DRC deck
+  samples 126 of the die's 630 windows, so it cannot show on its own that a layout is clean; the routing check
+  and LVS read every net.
 - Run 033's sign-off read a pending row under drc for the router's violations, which belong to the routing
   check, so it ended in SIGNOFF FAIL rather than OPEN. Run 034's partial sign-offs (slack, electrical, lvs,
-  clocks and routing, each alone) read the corrected rows with run 033's text; no whole sign-off has read the
-  rows of this commit.
+  clocks and routing, each alone) read the corrected rows with run 033's text. Run 037's whole sign-off read the
+  rows of 569c90c without the routing and lvs rows; no sign-off has read this commit's electrical row.
 - Run 033 changed two things after run 031 (tree buffers moved across macros, resistance-aware global routing);
   the buffer move was not measured on its own with the new router setting.
 - Runs 033 and 034 are not from a clean checkout: their build folders took synthesis to the tree from run 032 by
   content key.
-- The flow at this commit differs from run 034's (2967ca1) by one procedure for slew repair in every stage
-  (045d2a2), the ECO stage (run 035, on run 034's routed database), the keep-out at `u_pg_wide`'s pin edge and the
-  limit of two macro clock pins a leaf (run 036c, from the floorplan on, in a build folder that took synthesis from
-  run 034). No run has taken this flow from a clean checkout to sign-off.
+- Runs 033, 034 and 037 are not from a clean checkout: their build folders took earlier stages by content key.
+  The flow at this commit differs from run 037's by the buffers on the scan outputs (45243a9), which change every
+  stage from the floorplan on, and by comment lines in flow/floorplan.tcl and flow/eco.tcl. No run has taken this
+  flow from a clean checkout to sign-off.
 - The ECO stage can only move a cell one or two threshold-voltage steps: a miss on a path whose cells are at the
-  end of the ladder (as the scan_in[5] path's R hold buffers were) needs another stage's repair. Its own session's
+  end of the ladder (as the scan_in[5] path's R hold buffers were, or run 037's two SL scan-enable drivers) needs
+  another stage's repair. Its clock balance is greedy and stops at 53.7 ps of skew (run 037): the macro clock pins
+  are the earliest sinks, and their leaves may not go slower past 72 ps of slew at SS.
+- Each sink's early arrival at SS, without derates, lies about 18.6 ps (5%) under its late one, and `make
+  clock-tree` takes skew as the latest late arrival less the earliest early one, so that difference is part of
+  every skew figure; its cause in the timer was not traced. Its own session's
   timing after the swaps read -1464.3 ps where a new session read +8.6 ps, for a cause not traced, so its report
   runs in a session of its own (flow/eco_report.tcl).
 - Extraction drops the router's patches from the database in the session that runs it; a database written after
@@ -227,8 +243,9 @@ because Icarus cannot annotate this flat netlist in reasonable time.
   (run 036b).
 - The layout pictures infer the unit of cells that synthesis named without one, and label the north row's
   narrow UD and PG halves like the wide ones in the south row.
-- The Liberty and LEF loading is repeated in several scripts (flow/setup.tcl, flow/views.tcl,
-  scripts/check_clock_tree.tcl, scripts/bist_sdf.tcl), and the two dense grids in flow/pdn.tcl repeat one block.
+- The Liberty and LEF loading is repeated in several scripts (flow/setup.tcl, flow/views.tcl, flow/eco_clock.tcl,
+  scripts/check_clock_tree.tcl, scripts/bist_sdf.tcl), the procedure that finds a cell's next threshold voltage
+  stands in both flow/eco.tcl and flow/eco_clock.tcl, and the two dense grids in flow/pdn.tcl repeat one block.
 
 ## Building and testing
 
@@ -256,7 +273,7 @@ Other targets:
 | `make model` | the Murphi models of the match rules and the match pipeline (about 3 minutes) |
 | `make reset-x` | four-state reset simulation in Icarus (18 s on commit 70deb17) |
 | `make synth floorplan place cts grt route eco final views` | the flow stages, each rebuilt when its inputs' content changes |
-| `make eco` | timing ECO on the routed database (`eco.odb`, which `make final` reads): threshold-voltage swaps for the last clock-slew, setup and hold misses on the extracted parasitics, with every wire kept, then a report of its timing in a session of its own |
+| `make eco` | ECO on the routed database (`eco.odb`, which `make final` reads), with every wire kept: a clock balance by threshold-voltage swaps in the core_clk tree for its skew and insertion targets (`eco_clock.odb`), then swaps for the last clock-slew, slew, setup and hold misses on the extracted parasitics, and a report of its timing in a session of its own |
 | `make ir-estimate` | static IR estimate on the placed database with the bump sources |
 | `make congestion-map`, `make ir-map` | the congestion map of the global-routed database; IR drop maps from the last sign-off run's voltages |
 | `make own-checks` | scan shift simulation, SLVT share, utilization and clock tree targets on the final database |
