@@ -238,9 +238,8 @@ because Icarus cannot annotate this flat netlist in reasonable time.
 - Extraction drops the router's patches from the database in the session that runs it; a database written after
   it failed sign-off's DRC on 43,003 markers (run 035). The route stage writes its database before it extracts, and
   the ECO stage reads the route stage's SPEF.
-- CI took 1,472 s on commit 9b651a8 in a fresh clone (1,357 s on its last landing, 1a630a2), over its 20-minute
-  aim; `make place` is 1,314 s of it. Without synthesis's buffers it took 827 s, but global route then congested
-  (run 036b).
+- CI took 1,505 s on commit 45243a9 in a fresh clone (1,472 s on 9b651a8), over its 20-minute aim; `make place`
+  is 1,335 s of it. Without synthesis's buffers it took 827 s, but global route then congested (run 036b).
 - The layout pictures infer the unit of cells that synthesis named without one, and label the north row's
   narrow UD and PG halves like the wide ones in the south row.
 - The Liberty and LEF loading is repeated in several scripts (flow/setup.tcl, flow/views.tcl, flow/eco_clock.tcl,
@@ -261,7 +260,9 @@ signoff/pending is reported as a listed miss and does not fail CI; today that is
 utilization. `.ci/run` from a fresh clone of commit 8c60577, with an empty build folder and an empty HOME, passed (6 passed,
 0 failed) in 827 s, `make place` 662 s of it, on a floorplan without synthesis's buffers, which commit 9b651a8 took
 back (run 036c). From a fresh clone of 9b651a8 in the same way, beside a global route, it passed (5 passed,
-0 failed, floorplan-check listed) in 1,472 s, 1,314 s of them in `make place`, over the 20-minute aim. CI took 1,357 s on its last landing before these (1a630a2) and 1,525 s on commit
+0 failed, floorplan-check listed) in 1,472 s, 1,314 s of them in `make place`, over the 20-minute aim. From a
+fresh clone of 45243a9, which buffers the scan outputs, it passed the same way in 1,505 s
+(1,335 s in `make place`), and every scan output of its placed database has its own buffer. CI took 1,357 s on its last landing before these (1a630a2) and 1,525 s on commit
 045d2a2, 1,362 s of them in `make place`.
 
 Other targets:
