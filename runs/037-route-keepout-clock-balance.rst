@@ -48,7 +48,10 @@ measures them, against targets of 50 and 400 ps. A probe on run 035's database f
 
 - Every sink's early arrival lies about 18.6 ps (5%) under its late one at SS with the derates removed (median
   over 20,661 sinks; 1.3 ps already at the root buffer's input), so the late arrivals must fit in about 31 ps for
-  50 ps of skew. The cause of that difference was not traced.
+  50 ps of skew. The kit's Liberty views give each input pin a capacitance range (BUFx16f's A: 1.64 to 2.25 fF
+  rising), and early arrivals are computed on its lower bound: with the ranges deleted from a scratch copy of the
+  SS views, the early and late arrivals at the root buffer agreed (96.5 ps at its output, against 94.5 and 96.5
+  ps with the ranges).
 - One step of threshold voltage moves a sink's arrival by 4.6 to 5.7 ps (L to SL) or 8.1 to 10.1 ps (L to R) per
   BUFx16f level above it, and by 10.6 or 18.0 ps at an ICGx5 leaf. Across nine levels that is more than the spread.
 

@@ -230,9 +230,10 @@ because Icarus cannot annotate this flat netlist in reasonable time.
   end of the ladder (as the scan_in[5] path's R hold buffers were, or run 037's two SL scan-enable drivers) needs
   another stage's repair. Its clock balance is greedy and stops at 53.7 ps of skew (run 037): the macro clock pins
   are the earliest sinks, and their leaves may not go slower past 72 ps of slew at SS.
-- Each sink's early arrival at SS, without derates, lies about 18.6 ps (5%) under its late one, and `make
-  clock-tree` takes skew as the latest late arrival less the earliest early one, so that difference is part of
-  every skew figure; its cause in the timer was not traced. Its own session's
+- Each sink's early arrival at SS, without derates, lies about 18.6 ps (5%) under its late one, because the kit's
+  Liberty views give every input pin a capacitance range whose lower bound the early arrivals use (run 037), and
+  `make clock-tree` takes skew as the latest late arrival less the earliest early one, so that difference is part
+  of every skew figure. Its own session's
   timing after the swaps read -1464.3 ps where a new session read +8.6 ps, for a cause not traced, so its report
   runs in a session of its own (flow/eco_report.tcl).
 - Extraction drops the router's patches from the database in the session that runs it; a database written after
