@@ -125,6 +125,10 @@ proc split_scan_enable_nets {max_loads max_span buffer_cell} {
   }
   return [list $split_nets $added]
 }
+# insert_buffer legalizes each new buffer through the detailed placer, whose grid exists only after its first run in
+# a session: without it, the first insertion stopped with a floating point exception in dpl::Opendp::pointOffMacro
+# (run 038); the placement is legal already, so this run moves no cell
+detailed_placement
 set split [split_scan_enable_nets 32 80 BUFx6f_ASAP7_75t_L]
 puts "grt: [lindex $split 0] scan-enable nets split by [lindex $split 1] buffers"
 
