@@ -70,4 +70,9 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 037    9b651a8            Detailed route, flow extraction     -18.8    -0.39    +2.1      0         0          34,055
 037    4324f30            Clock balance and ECO, route SPEF   +1.2     0        +1.1      n/a       0          34,055
 037    4324f30            Whole sign-off (FAIL: electrical)   +3.9     0        +4.4      0         0          34,055
+038    2aed60b            Placement (clean checkout)          -118.8   -42.84   n/a       n/a       n/a        31,886
+038    2aed60b            CTS tree and repair                 -33.3    -2.43    +9.7      n/a       n/a        33,394
+038    2aed60b            Global route, SE nets split         +16.9    0        +18.0     0         n/a        34,130
+038    2aed60b            Detailed route, flow extraction     -37.7    -1.28    -4.1      0         0          34,130
+038    2aed60b            Clock balance and ECO, route SPEF   -20.7    -0.49    -3.1      n/a       0          34,130
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

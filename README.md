@@ -87,7 +87,18 @@ electrical: 18 scan-enable pins at SS (25 at FF) over the 0.32 ns slew limit, up
 drivers with 86 and 58 loads that have no faster flavour left, and the port `scan_out[22]`, which shared its net
 with logic after the chains were stitched (commit 45243a9 buffers every scan output; not yet run). The design is
 **not signed off**; the figures in the table below are run 037's unless a row names another run, and this file's
-text comes from the commit that lands run 037's record.
+text comes from the commit that lands run 038's record.
+
+Run 038 (runs/038-clean-checkout-scan-enable-split.rst) is the first run since release 1.0 from a clean checkout
+with an empty build folder: `make signoff` in a fresh clone, whose flow is that of commit 2aed60b from synthesis
+on (the clone was fast-forwarded twice before the grt stage began, each time changing only flow/grt.tcl). It
+adds the scan-output buffers (45243a9) and, at global route, splits every net with more than 32 scan-enable pins
+into groups behind buffers of their own (323 nets, 700 buffers; c59f458, 2aed60b). Detailed routing ended with
+no violation after 15 passes (1 h 34 min, 47.8 GB peak), and no scan-enable pin misses its slew limit any more.
+The flow's own view after the ECO stage reads -20.7 ps of setup at SS (the repost queue's `behind` paths, whose
+cells are SL already), -3.1 ps of hold at FF, 77 functional pins over the slew limit behind two buffers with 105
+and 45 loads, and 56.1 ps of core_clk skew. `make final`, the whole sign-off and the own checks had not ended
+when the session closed, so run 038 has no sign-off figure, and the table below keeps run 037's.
 
 ## RTL freeze
 
@@ -142,10 +153,12 @@ goals. On its database and netlist the SLVT share (6.85%) and the four-state res
 bist-sim` passes all 14 memories (zero delay, 160 s), `make virus-activity` writes the virus run's activity
 (1,000 s), `make check-views` passes on its views, and the scan shift simulation, once fixed, shifts all 32 chains (922 cycles).
 
-Open after run 037, each listed in signoff/pending with its figure, its attempts and its cause: signal slew on
-18 scan-enable pins at SS behind two BUFx10 drivers and the unbuffered port `scan_out[22]` (electrical, the one
-check that run 037's sign-off failed), the core_clk skew (53.7 ps at SS against 50, after the ECO stage's clock
-balance; insertion is met), and the starting utilization. Routing, LVS, setup, hold and clock slew are met in run
+Open after run 038, each listed in signoff/pending with its figure, its attempts and its cause: signal slew on
+77 functional pins at SS behind two buffers with 105 and 45 loads (electrical; run 037's sign-off failed it on
+18 scan-enable pins and the unbuffered port `scan_out[22]`, which run 038 no longer has), setup and hold in the
+flow's view of run 038 (slack; -20.7 ps and -3.1 ps, where run 037's sign-off met both), the core_clk skew
+(53.7 ps at SS on run 037's sign-off SPEF against 50, 56.1 ps in run 038's flow; insertion is met), and the
+starting utilization. Routing, LVS, setup, hold and clock slew are met in run
 037's whole sign-off, which did not come from a clean checkout. Release 1.0's open items were:
 
 - setup at SS in func and mbist (-111.7 ps, 1,604 endpoints) and hold at FF (-8.2 ps, 23 endpoints);
@@ -223,9 +236,13 @@ because Icarus cannot annotate this flat netlist in reasonable time.
 - Runs 033 and 034 are not from a clean checkout: their build folders took synthesis to the tree from run 032 by
   content key.
 - Runs 033, 034 and 037 are not from a clean checkout: their build folders took earlier stages by content key.
-  The flow at this commit differs from run 037's by the buffers on the scan outputs (45243a9), which change every
-  stage from the floorplan on, and by comment lines in flow/floorplan.tcl and flow/eco.tcl. No run has taken this
-  flow from a clean checkout to sign-off.
+  Run 038 is, and its flow is this commit's, but it ended before `make final` and the sign-off: no run has taken
+  this flow from a clean checkout to sign-off.
+- The scan-enable split at global route takes 19 minutes for 700 insertions, since each insertion updates the
+  global-route parasitics (run 038); its grouping of pins along their longer side repeats the leaf grouping in
+  flow/clock_balance.tcl, and the two were not made one procedure, so that the flow stays that of run 038.
+- Global route reads nets with many loads well under their routed slew: a BUFx10 with 105 loads read no miss
+  there and 406.5 ps at SS after routing (run 038), against the kit's 320 ps.
 - The ECO stage can only move a cell one or two threshold-voltage steps: a miss on a path whose cells are at the
   end of the ladder (as the scan_in[5] path's R hold buffers were, or run 037's two SL scan-enable drivers) needs
   another stage's repair. Its clock balance is greedy and stops at 53.7 ps of skew (run 037): the macro clock pins
