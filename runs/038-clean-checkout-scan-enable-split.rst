@@ -121,12 +121,33 @@ Setup stops at the repost queue, where every cell on the worst paths is SL alrea
 
 Hold stops at ``u_match/g_bucket[41].count_q[5]/SI`` (-3.1 ps at FF), whose clock gate the ECO took to SL.
 
-What was not run
-----------------
+Sign-off, as far as it ran
+--------------------------
 
-``make final``, the whole sign-off and the project's own checks had not ended when the session closed, so this
-run has no sign-off figure. In the flow's own view, sign-off would fail slack (setup and hold) and electrical
-(the two functional drivers), and the clock-tree check (56.1 ps). The layout pictures were not made.
+``make final`` wrote the final database and GDS; ``make signoff`` then started the whole sign-off
+(``signoff run -j 12 --record``) and ``make views``. The session closed before either ended, with the project's
+own checks still to come, so this run has no whole sign-off verdict. The checks that had ended, in the order the
+command reported them (lock N/A, since the clone has no locked limits beside it):
+
+::
+
+   PASS  size, structure, placement, design, crossings, equiv, bench, coverage, gatesim, drc, mutants, power, lvs,
+         grid, parasitics, corners
+   OPEN  electrical   10 of 19 items passed, 1634 s
+         fail slew/func/SS: 67 pins over; worst _153626_/A 0.3799 ns (at most 0.32)
+         fail slew/func/TT: 55 pins over; worst _153626_/A 0.384 ns (at most 0.32)
+         fail slew/func/FF: 70 pins over; worst _153626_/A 0.4035 ns (at most 0.32)
+         (the same in scan_shift and mbist)
+   FAIL  slack        64 of 66 items passed, 1640 s
+         fail setup/func/SS: -0.02066 ns (at least 0), u_match/m3_q[353]$_SDFF_PN0_/QN to
+         u_match/g_repost[1].behind[111]$_DFFE_PP_/D; 28 of 46103 endpoints miss, by 0.488 ns in all
+         (the same in mbist)
+
+Electrical was OPEN because the clone's electrical row (that of 2fd4185) names the check; port_buffers passed,
+so every scan output is buffered. The slew misses are the two functional nets above, and no scan-enable pin.
+Hold passed in every mode and corner, where the flow's view read -3.1 ps at FF. Routing, clocks, IR and the
+rest had not ended; the pictures of the final database are ``runs/img/routed_038.png`` and
+``runs/img/clock_tree_038.png`` (``make layout-views LAYOUT_TAG=_038``).
 
 What follows
 ------------

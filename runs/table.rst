@@ -75,4 +75,5 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 038    2aed60b            Global route, SE nets split         +16.9    0        +18.0     0         n/a        34,130
 038    2aed60b            Detailed route, flow extraction     -37.7    -1.28    -4.1      0         0          34,130
 038    2aed60b            Clock balance and ECO, route SPEF   -20.7    -0.49    -3.1      n/a       0          34,130
+038    2aed60b            Sign-off slack (whole run unended)  -20.7    -0.49    met       0         0          34,130
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

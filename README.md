@@ -5,7 +5,7 @@ headers against the receives that the host has posted, keeps unmatched RTS as un
 match, and counts get completions against programmed thresholds that fire triggers. It is one flat ASAP7 block
 with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99,000 standard cells.
 
-![Routed block, run 037 (flow of commit 9b651a8 with the ECO of 4324f30, not signed off): signal routing by layer and the SRAM macros (make layout-views LAYOUT_TAG=_037)](runs/img/routed_037.png)
+![Routed block, run 038 (clean checkout, flow of commit 2aed60b, final database, not signed off): signal routing by layer and the SRAM macros (make layout-views LAYOUT_TAG=_038)](runs/img/routed_038.png)
 
 ## Release 1.0
 
@@ -97,8 +97,11 @@ into groups behind buffers of their own (323 nets, 700 buffers; c59f458, 2aed60b
 no violation after 15 passes (1 h 34 min, 47.8 GB peak), and no scan-enable pin misses its slew limit any more.
 The flow's own view after the ECO stage reads -20.7 ps of setup at SS (the repost queue's `behind` paths, whose
 cells are SL already), -3.1 ps of hold at FF, 77 functional pins over the slew limit behind two buffers with 105
-and 45 loads, and 56.1 ps of core_clk skew. `make final`, the whole sign-off and the own checks had not ended
-when the session closed, so run 038 has no sign-off figure, and the table below keeps run 037's.
+and 45 loads, and 56.1 ps of core_clk skew. `make final` wrote its GDS. The whole sign-off had not ended when the
+session closed: of the checks that had, electrical failed on those slew misses (67 pins at SS, up to 0.3799 ns;
+the port buffers passed), slack failed on setup (-20.66 ps at SS, 28 endpoints; hold met), and sixteen passed,
+LVS and DRC among them. Routing, clocks, IR and the own checks had not ended, so the table below keeps run 037's
+figures.
 
 ## RTL freeze
 
@@ -154,9 +157,9 @@ bist-sim` passes all 14 memories (zero delay, 160 s), `make virus-activity` writ
 (1,000 s), `make check-views` passes on its views, and the scan shift simulation, once fixed, shifts all 32 chains (922 cycles).
 
 Open after run 038, each listed in signoff/pending with its figure, its attempts and its cause: signal slew on
-77 functional pins at SS behind two buffers with 105 and 45 loads (electrical; run 037's sign-off failed it on
+67 functional pins at SS (sign-off of run 038) behind two buffers with 105 and 45 loads (electrical; run 037's sign-off failed it on
 18 scan-enable pins and the unbuffered port `scan_out[22]`, which run 038 no longer has), setup and hold in the
-flow's view of run 038 (slack; -20.7 ps and -3.1 ps, where run 037's sign-off met both), the core_clk skew
+setup at SS (slack; -20.66 ps on run 038's sign-off, where run 037's met it; hold is met), the core_clk skew
 (53.7 ps at SS on run 037's sign-off SPEF against 50, 56.1 ps in run 038's flow; insertion is met), and the
 starting utilization. Routing, LVS, setup, hold and clock slew are met in run
 037's whole sign-off, which did not come from a clean checkout. Release 1.0's open items were:
