@@ -81,7 +81,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.key
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/cts_scan.log flow/cts_scan.tcl
 
 # Global routing and repair
-$(FLOW_BUILD)/grt.key: $(FLOW_BUILD)/cts.odb flow/setup.tcl flow/grt.tcl flow/clock_balance.tcl flow/eco_timing.tcl \
+$(FLOW_BUILD)/grt.key: $(FLOW_BUILD)/cts.odb flow/setup.tcl flow/grt.tcl flow/fanout.tcl flow/clock_balance.tcl flow/eco_timing.tcl \
     flow/layer_rc.tcl \
     flow/flow.sdc \
     constraints/waitara_rme_func.sdc FORCE

@@ -50,6 +50,21 @@ foreach layer {M2 M3 M4 M5 M6} {
 }
 puts "grt: capacity halved on M2 to M6 over $pin_strip um"
 
+# Buffers for nets with many loads, placed among groups of their loads before the global route, so that no insertion
+# waits for the router's incremental update (the scan-enable split took 19 minutes after it in run 038)
+# insert_buffer legalizes each new buffer through the detailed placer, whose grid exists only after its first run in
+# a session: without it, the first insertion stopped with a floating point exception in dpl::Opendp::pointOffMacro
+# (run 038); the placement is legal already, so this run moves no cell
+source flow/fanout.tcl
+detailed_placement
+set split [split_scan_enable_nets 32 80 BUFx6f_ASAP7_75t_L]
+puts "grt: [lindex $split 0] scan-enable nets split by [lindex $split 1] buffers"
+estimate_parasitics -placement
+set split [split_logic_nets 40 32 40 BUFx6f_ASAP7_75t_L 100]
+puts "grt: [lindex $split 0] logic nets split by [lindex $split 1] buffers"
+detailed_placement
+check_placement -verbose
+
 # Route globally, and stop with the congestion map on overflow
 # Resistance-aware routing takes clock and double-spaced nets onto the upper, low-resistance layers. Without it, the
 # router took clknet_5_1_0_core_clk from (44, 60) um round the north end of posted bank 0's macro on M4 and M5,
@@ -69,68 +84,6 @@ estimate_parasitics -global_routing
 report_clock_spread core_clk "global route"
 report_clock_spread cfg_clk "global route"
 eco_report grt_before
-
-# Where a net reaches more than max_loads scan-enable pins of scan flops and clock gates, split those pins into
-# groups along their longer side, each behind a buffer of its own placed among them; the net's other loads, the
-# buffers of the scan-enable tree, stay on its driver
-# Global route reads such nets well under the slew limit, but after detailed routing a BUFx10 on 86 SE pins over
-# 89 x 14 um read 0.365 ns at SS against 0.32, where no faster flavour or stronger cell fitted the routed wires
-# (run 037, route stage and sign-off).
-proc split_scan_enable_nets {max_loads max_span buffer_cell} {
-  set block [ord::get_db_block]
-  set units [expr {double([$block getDbUnitsPerMicron])}]
-  set added 0
-  set split_nets 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set loads {}
-    set driver ""
-    set other 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-      set master [[$iterm getInst] getMaster]
-      if {[[$iterm getMTerm] getName] eq "SE" &&
-          ([string match {SDF*} [$master getName]] || [string match {ICG*} [$master getName]])} {
-        lappend loads $iterm
-      } else {
-        incr other
-      }
-    }
-    if {$driver eq "" || [llength $loads] <= $max_loads} continue
-    set places {}
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend places [list [expr {$x / $units}] [expr {$y / $units}] \
-        [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-    }
-    set xs [lmap place $places {lindex $place 0}]
-    set ys [lmap place $places {lindex $place 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set parts [expr {max(int(ceil([llength $places] / double($max_loads))), int(ceil(($width + $height) / $max_span)), 2)}]
-    set places [lsort -real -index [expr {$width >= $height ? 0 : 1}] $places]
-    set size [expr {int(ceil([llength $places] / double($parts)))}]
-    set sta_net [get_nets [$net getName]]
-    puts [format "grt: split %s, %d scan-enable pins over %.1f x %.1f um into %d, %d other loads" [$net getName] \
-      [llength $places] $width $height $parts $other]
-    for {set first 0} {$first < [llength $places]} {incr first $size} {
-      set group [lrange $places $first [expr {$first + $size - 1}]]
-      set x [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 0}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 1}]] / [llength $group]}]
-      insert_buffer -buffer_cell $buffer_cell -net $sta_net -load_pins [lmap place $group {lindex $place 2}] \
-        -location [list $x $y] -buffer_name scan_enable_split_$added
-      incr added
-    }
-    incr split_nets
-  }
-  return [list $split_nets $added]
-}
-# insert_buffer legalizes each new buffer through the detailed placer, whose grid exists only after its first run in
-# a session: without it, the first insertion stopped with a floating point exception in dpl::Opendp::pointOffMacro
-# (run 038); the placement is legal already, so this run moves no cell
-detailed_placement
-set split [split_scan_enable_nets 32 80 BUFx6f_ASAP7_75t_L]
-puts "grt: [lindex $split 0] scan-enable nets split by [lindex $split 1] buffers"
 
 # Repair slew and capacitance with global-route parasitics
 repair_design_all_modes 20
