@@ -169,6 +169,89 @@ proc worst_hold_slack {inst} {
   }
   return $worst
 }
+# The worst setup and hold slacks of a register's data inputs and of its outputs
+proc register_slacks {inst} {
+  set slacks [dict create in_setup 1e6 in_hold 1e6 out_setup 1e6 out_hold 1e6]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$iterm isOutputSignal]} {
+      set side out
+    } elseif {[$iterm isInputSignal]} {
+      set side in
+    } else {
+      continue
+    }
+    set pin [eco_pin $iterm]
+    foreach {kind property} {setup slack_max hold slack_min} {
+      set slack [get_property $pin $property]
+      if {[string is double -strict $slack]} {
+        dict set slacks ${side}_$kind [expr {min([dict get $slacks ${side}_$kind], $slack)}]
+      }
+    }
+  }
+  return $slacks
+}
+# The registers and macros clocked below a clock net, through its buffers and clock gates
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output NULL
+    if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isOutputSignal]} { set output $candidate }
+      }
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend sinks {*}[clock_sinks [$output getNet]]
+    } else {
+      lappend sinks $inst
+    }
+  }
+  return $sinks
+}
+# Move a register's clock by one threshold-voltage step of a driver in its clock tree: slower (-1) at a capturing
+# register, faster (1) at a launching one, for the setup path to endpoint; the leaf's driver first, then up to two
+# levels above it, each tried only where it clocks at most 300 registers
+# Kept only if that path's setup slack improves and every register below the driver keeps each of its slacks at
+# the margin or, where it was under the margin already, where it was. Sign-off's worst paths, the repost queue's,
+# had 66 ps of clock skew against them: launched at 400.1 ps and captured at 333.9 ps (run 038, route SPEF).
+proc clock_skew_swap {register step endpoint} {
+  global setup_margin hold_margin
+  if {$register eq "NULL" || [$register findITerm CLK] eq "NULL"} { return 0 }
+  set clock_net [[$register findITerm CLK] getNet]
+  for {set level 0} {$level < 3 && $clock_net ne "NULL"} {incr level} {
+    set driver [$clock_net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set driver [$driver getInst]
+    if {![regexp {^(BUF|INV|ICG)} [[$driver getMaster] getName]]} { return 0 }
+    set sinks [clock_sinks $clock_net]
+    if {[llength $sinks] > 300} { return 0 }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set next_net [[$driver findITerm $input] getNet]
+    if {[vt_master $driver $step] ne "NULL"} {
+      set registers {}
+      foreach inst $sinks { lappend registers $inst [register_slacks $inst] }
+      set before [setup_slack $endpoint]
+      set from [$driver getMaster]
+      vt_swap $driver [vt_master $driver $step] {setup clock}
+      set kept [expr {[setup_slack $endpoint] > $before}]
+      foreach {inst old} $registers {
+        if {!$kept} break
+        set new [register_slacks $inst]
+        foreach kind {in_setup in_hold out_setup out_hold} {
+          set margin [expr {[string match *setup $kind] ? $setup_margin : $hold_margin}]
+          if {[dict get $new $kind] < min([dict get $old $kind], $margin)} { set kept 0 }
+        }
+      }
+      if {$kept} { return 1 }
+      vt_swap $driver $from {setup clock undone}
+    }
+    set clock_net $next_net
+  }
+  return 0
+}
 set given_up [dict create]
 for {set round 0} {$round < 400} {incr round} {
   set path_end [next_path max slow $setup_margin $given_up]
@@ -192,7 +275,8 @@ for {set round 0} {$round < 400} {incr round} {
     }
     set previous $arrival
   }
-  set endpoint [get_full_name [get_property $path_end endpoint]]
+  set endpoint_pin [get_property $path_end endpoint]
+  set endpoint [get_full_name $endpoint_pin]
   set slack [get_property $path_end slack]
   if {$best ne "NULL"} {
     vt_swap $best [vt_master $best 1] setup
@@ -204,10 +288,15 @@ for {set round 0} {$round < 400} {incr round} {
     if {[worst_hold_slack $launch] >= $hold_margin} continue
     vt_swap $launch $from {setup undone}
   }
+  # Last, the clocks: the capturing register's clock driver one step slower, or the launching register's one step
+  # faster, kept only if the path gains and no register on that clock net falls under a margin that it met before
+  if {[clock_skew_swap [eco_inst $endpoint_pin] -1 $endpoint_pin] ||
+      ($launch ne "NULL" && [clock_skew_swap $launch 1 $endpoint_pin])} continue
   dict set given_up $endpoint $slack
 }
 if {$round == 400} { puts "eco: setup repair stopped after 400 rounds" }
-puts "eco: [swap_count setup] cells to a faster threshold voltage for setup, [swap_count {setup undone}] swaps undone"
+puts "eco: [swap_count setup] cells to a faster threshold voltage for setup, [swap_count {setup clock}] clock drivers\
+  moved, [swap_count {setup undone}] and [swap_count {setup clock undone}] swaps undone"
 dict for {endpoint slack} $given_up { puts "eco: setup at $endpoint has no faster cell left ([format %.1f $slack] ps)" }
 
 # Hold at FF: on each path under the margin, the cell with the most setup slack goes one threshold voltage slower,
