@@ -191,7 +191,7 @@ proc register_slacks {inst} {
   }
   return $slacks
 }
-# The registers and macros clocked below a clock net, through its buffers and clock gates
+# The clock pins of the registers and macros below a clock net, through its buffers and clock gates
 proc clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -206,7 +206,7 @@ proc clock_sinks {net} {
     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
       lappend sinks {*}[clock_sinks [$output getNet]]
     } else {
-      lappend sinks $inst
+      lappend sinks $iterm
     }
   }
   return $sinks
@@ -214,11 +214,11 @@ proc clock_sinks {net} {
 # Move a register's clock by one threshold-voltage step of a driver in its clock tree: slower (-1) at a capturing
 # register, faster (1) at a launching one, for the setup path to endpoint; the leaf's driver first, then up to two
 # levels above it, each tried only where it clocks at most 300 registers
-# Kept only if that path's setup slack improves and every register below the driver keeps each of its slacks at
-# the margin or, where it was under the margin already, where it was. Sign-off's worst paths, the repost queue's,
+# Kept only if that path's setup slack improves and every register below the driver keeps each of its slacks, and
+# the slew at its clock pin, at the margin or limit or, where it was past them already, where it was. Sign-off's worst paths, the repost queue's,
 # had 66 ps of clock skew against them: launched at 400.1 ps and captured at 333.9 ps (run 038, route SPEF).
 proc clock_skew_swap {register step endpoint} {
-  global setup_margin hold_margin
+  global setup_margin hold_margin clock_slew_limit
   if {$register eq "NULL" || [$register findITerm CLK] eq "NULL"} { return 0 }
   set clock_net [[$register findITerm CLK] getNet]
   for {set level 0} {$level < 3 && $clock_net ne "NULL"} {incr level} {
@@ -232,18 +232,21 @@ proc clock_skew_swap {register step endpoint} {
     set next_net [[$driver findITerm $input] getNet]
     if {[vt_master $driver $step] ne "NULL"} {
       set registers {}
-      foreach inst $sinks { lappend registers $inst [register_slacks $inst] }
+      foreach sink $sinks {
+        lappend registers $sink [register_slacks [$sink getInst]] [get_property [eco_pin $sink] slew_max]
+      }
       set before [setup_slack $endpoint]
       set from [$driver getMaster]
       vt_swap $driver [vt_master $driver $step] {setup clock}
       set kept [expr {[setup_slack $endpoint] > $before}]
-      foreach {inst old} $registers {
+      foreach {sink old old_slew} $registers {
         if {!$kept} break
-        set new [register_slacks $inst]
+        set new [register_slacks [$sink getInst]]
         foreach kind {in_setup in_hold out_setup out_hold} {
           set margin [expr {[string match *setup $kind] ? $setup_margin : $hold_margin}]
           if {[dict get $new $kind] < min([dict get $old $kind], $margin)} { set kept 0 }
         }
+        if {[get_property [eco_pin $sink] slew_max] > max($old_slew, $clock_slew_limit)} { set kept 0 }
       }
       if {$kept} { return 1 }
       vt_swap $driver $from {setup clock undone}
