@@ -121,33 +121,42 @@ Setup stops at the repost queue, where every cell on the worst paths is SL alrea
 
 Hold stops at ``u_match/g_bucket[41].count_q[5]/SI`` (-3.1 ps at FF), whose clock gate the ECO took to SL.
 
-Sign-off, as far as it ran
---------------------------
+Sign-off
+--------
 
 ``make final`` wrote the final database and GDS; ``make signoff`` then started the whole sign-off
-(``signoff run -j 12 --record``) and ``make views``. The session closed before either ended, with the project's
-own checks still to come, so this run has no whole sign-off verdict. The checks that had ended, in the order the
-command reported them (lock N/A, since the clone has no locked limits beside it):
+(``signoff run -j 12 --record``) and ``make views``. The session closed before either ended. In the next
+session the clone was fast-forwarded to 842795d, which changes no file that a stage reads (records, README and
+``signoff/pending`` only), and ``make signoff`` was run again in it: every stage through ``make final`` and the
+views were taken by their content keys, and the whole sign-off and the project's own checks ran to the end
+(71 minutes for the sign-off command). The verdict read the pending rows of 842795d::
 
-::
-
-   PASS  size, structure, placement, design, crossings, equiv, bench, coverage, gatesim, drc, mutants, power, lvs,
-         grid, parasitics, corners
-   OPEN  electrical   10 of 19 items passed, 1634 s
+   SIGNOFF OPEN waitara_rme (not signed off): 25 passed; open: slack, electrical; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults, record
+   OPEN  electrical   10 of 19 items passed
          fail slew/func/SS: 67 pins over; worst _153626_/A 0.3799 ns (at most 0.32)
          fail slew/func/TT: 55 pins over; worst _153626_/A 0.384 ns (at most 0.32)
          fail slew/func/FF: 70 pins over; worst _153626_/A 0.4035 ns (at most 0.32)
          (the same in scan_shift and mbist)
-   FAIL  slack        64 of 66 items passed, 1640 s
+   OPEN  slack        64 of 66 items passed
          fail setup/func/SS: -0.02066 ns (at least 0), u_match/m3_q[353]$_SDFF_PN0_/QN to
          u_match/g_repost[1].behind[111]$_DFFE_PP_/D; 28 of 46103 endpoints miss, by 0.488 ns in all
          (the same in mbist)
+   PASS  size, structure, placement, design, equiv, grid, lvs, bench, coverage, gatesim, crossings, drc,
+         mutants, macros, power, parasitics, corners, ir, rtl, exceptions, constrained, clocks, sdc, routing,
+         goals
 
-Electrical was OPEN because the clone's electrical row (that of 2fd4185) names the check; port_buffers passed,
-so every scan output is buffered. The slew misses are the two functional nets above, and no scan-enable pin.
-Hold passed in every mode and corner, where the flow's view read -3.1 ps at FF. Routing, clocks, IR and the
-rest had not ended; the pictures of the final database are ``runs/img/routed_038.png`` and
-``runs/img/clock_tree_038.png`` (``make layout-views LAYOUT_TAG=_038``).
+Lock is not applicable in a clone without the locked limits beside it. Port_buffers passed, so every scan
+output is buffered, and no scan-enable pin misses its slew limit; the slew misses are the two functional nets
+above. Hold passed in every mode and corner, where the flow's view read -3.1 ps at FF. IR drop is 2.30% on VDD
+(16.1 mV, at ``u_counter/g_bank[1].u_ct/u_macro``) and 2.09% on VSS, against 2.4%; the clocks check reads
+47.5 ps of clock slew at TT (at most 60) and at most 14.8 ps of port skew at SS.
+
+The project's own checks: scan-sim passes (32 chains shifted 922 cycles), slvt-share passes (7.17%), reset-x
+passes (274 core cycles); utilization fails at 55.07% and clock-tree at 56.1 ps of core_clk skew at SS on
+sign-off's SPEF (insertion 391.5 ps, earliest ``u_match/u_unexp/g_bank[1].u_uk/u_macro/clk``, latest
+``u_match/u_cam/g_entry[0].value[54]``), both listed in ``signoff/pending``. The pictures of the final database
+are ``runs/img/routed_038.png`` and ``runs/img/clock_tree_038.png`` (``make layout-views LAYOUT_TAG=_038``).
 
 What follows
 ------------
