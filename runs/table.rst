@@ -75,5 +75,9 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 038    2aed60b            Global route, SE nets split         +16.9    0        +18.0     0         n/a        34,130
 038    2aed60b            Detailed route, flow extraction     -37.7    -1.28    -4.1      0         0          34,130
 038    2aed60b            Clock balance and ECO, route SPEF   -20.7    -0.49    -3.1      n/a       0          34,130
-038    2aed60b            Sign-off slack (whole run unended)  -20.7    -0.49    met       0         0          34,130
+038    2aed60b            Whole sign-off, SIGNOFF OPEN        -20.7    -0.49    met       0         0          34,130
+039    e9e008b, 70bcce7   Global route, nets split before it  +35.7    0        +18.0     0         n/a        34,286
+039    e9e008b, 70bcce7   Detailed route, flow extraction     -47.1    -1.21    +1.8      0         0          34,286
+039    e9e008b, 70bcce7   Clock balance and ECO, route SPEF   +3.0     0        +0.3      n/a       0          34,286
+039    e9e008b, 70bcce7   Sign-off slack, electrical (only)   +3.0     0        +2.8      n/a       0          34,286
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

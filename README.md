@@ -5,7 +5,7 @@ headers against the receives that the host has posted, keeps unmatched RTS as un
 match, and counts get completions against programmed thresholds that fire triggers. It is one flat ASAP7 block
 with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99,000 standard cells.
 
-![Routed block, run 038 (clean checkout, flow of commit 2aed60b, final database, not signed off): signal routing by layer and the SRAM macros (make layout-views LAYOUT_TAG=_038)](runs/img/routed_038.png)
+![Routed block, run 039 (flow of commit 70bcce7 from global route on, final database, not signed off): signal routing by layer and the SRAM macros (make layout-views LAYOUT_TAG=_039)](runs/img/routed_039.png)
 
 ## Release 1.0
 
@@ -86,8 +86,8 @@ LVS, DRC, slack, clocks and IR among them: setup +3.9 ps at SS and hold +4.4 ps 
 electrical: 18 scan-enable pins at SS (25 at FF) over the 0.32 ns slew limit, up to 0.3524 ns, behind two BUFx10
 drivers with 86 and 58 loads that have no faster flavour left, and the port `scan_out[22]`, which shared its net
 with logic after the chains were stitched (commit 45243a9 buffers every scan output; not yet run). The design is
-**not signed off**; the figures in the table below are run 037's unless a row names another run, and this file's
-text comes from the commit that lands run 038's record.
+**not signed off**; the figures in the table below are run 037's unless a row names another run (run 039's rows
+name it), and this file's text comes from the commit that lands run 039's record.
 
 Run 038 (runs/038-clean-checkout-scan-enable-split.rst) is the first run since release 1.0 from a clean checkout
 with an empty build folder: `make signoff` in a fresh clone, whose flow is that of commit 2aed60b from synthesis
@@ -97,11 +97,26 @@ into groups behind buffers of their own (323 nets, 700 buffers; c59f458, 2aed60b
 no violation after 15 passes (1 h 34 min, 47.8 GB peak), and no scan-enable pin misses its slew limit any more.
 The flow's own view after the ECO stage reads -20.7 ps of setup at SS (the repost queue's `behind` paths, whose
 cells are SL already), -3.1 ps of hold at FF, 77 functional pins over the slew limit behind two buffers with 105
-and 45 loads, and 56.1 ps of core_clk skew. `make final` wrote its GDS. The whole sign-off had not ended when the
-session closed: of the checks that had, electrical failed on those slew misses (67 pins at SS, up to 0.3799 ns;
-the port buffers passed), slack failed on setup (-20.66 ps at SS, 28 endpoints; hold met), and sixteen passed,
-LVS and DRC among them. Routing, clocks, IR and the own checks had not ended, so the table below keeps run 037's
-figures.
+and 45 loads, and 56.1 ps of core_clk skew. `make final` wrote its GDS. Its whole sign-off, finished later from the
+same build folder by content key, is SIGNOFF OPEN: 25 checks pass, LVS, DRC, routing,
+clocks and IR among them (2.30% on VDD, 2.09% on VSS); electrical is open on those slew misses (67 pins at SS, up
+to 0.3799 ns; the port buffers pass) and slack on setup (-20.66 ps at SS, 28 endpoints; hold met). Of the own
+checks, scan-sim, slvt-share (7.17%) and reset-x pass, and utilization (55.07%) and clock-tree (56.1 ps of
+core_clk skew) fail, both listed.
+
+Run 039 (runs/039-fanout-split-clock-moves.rst) changes the grt and ECO stages for run 038's two open checks,
+from run 038's tree on (synthesis to the tree taken from its build folder by content key). Before the global
+route, the grt stage now splits the logic loads of each net with more than 40 of them and 100 ps of setup slack
+into groups of at most 32 behind buffers of their own, and the scan-enable pins as before (flow/fanout.tcl,
+78b2f70; 424 and 323 nets, in seconds where run 038's split took 19 minutes). Where a setup path has no faster
+cell left, the ECO stage moves the clocks by threshold-voltage swaps in the tree (e9e008b, 70bcce7). Global route
+ended at +35.7 ps of setup (run 038: +16.9 ps) with no overflow, detailed routing with no violation after 22
+passes (1 h 53 min, 47.8 GB peak), and the route stage read -47.1 ps of setup at the repost queue and no slew
+or capacitance miss. The ECO closed the setup miss (+3.0 ps, two clock moves among 119 setup swaps) and the
+clock balance left 54.4 ps of core_clk skew. Its sign-off meets setup (+3.0 ps at SS), hold (+2.8 ps at FF) and
+every slew and capacitance limit in every mode and corner, and 23 other checks had passed when its record was
+written, LVS, DRC, clocks and IR (2.30% on VDD) among them; the routing check, the verdict and three of the own
+checks had not ended (see the record).
 
 ## RTL freeze
 
@@ -126,15 +141,15 @@ after synthesis, and the starting utilization on the frozen outline rises to 55.
 | RTS in to get request out, uncontended | at most 10 cycles | 8 cycles | bench `+test=latency`, commit af49513 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (90% and 100%) | signoff mutants, run 028 (c1b513c) |
 | Coverage, lines and branches | 90% each | 100% and 99.8% | signoff coverage, run 028 (c1b513c) |
-| Setup, every mode, with OCV | 0 ps | run 037 whole sign-off, after the ECO stage on its routed database: +3.9 ps at SS in func and mbist, +185.8 ps at TT, +258.1 ps at FF, scan_shift +1,344 ps; the route stage read -18.8 ps before the ECO; run 035: +9.4 ps | run 037 (flow of 9b651a8, ECO of 4324f30) |
+| Setup, every mode, with OCV | 0 ps | run 039 sign-off: +3.0 ps at SS in func and mbist, +187.3 ps at TT, +261.8 ps at FF, scan_shift +1,349.9 ps; the route stage read -47.1 ps before the ECO; run 037: +3.9 ps | run 039 (flow of 70bcce7 from global route on) |
 | Setup, release 1.0 | 0 ps | sign-off: -111.7 ps at SS in func and mbist (1,604 endpoints, 30.36 ns), +136.4 ps at TT, +228.6 ps at FF, scan_shift met; the flow's extraction after routing reads the same; -27.9 ps at global route | run 028 (c1b513c) |
-| Hold, every mode | 0 ps | run 037 whole sign-off: +4.4 ps at FF in func and mbist, +4.5 ps in scan_shift, +11.1 ps at SS, +7.6 ps at TT; run 035: +0.7 ps at FF | run 037 (4324f30) |
+| Hold, every mode | 0 ps | run 039 sign-off: +2.8 ps at FF in func and mbist, +3.3 ps in scan_shift, +12.0 ps at SS, +6.6 ps at TT; run 037: +4.4 ps at FF | run 039 (70bcce7) |
 | Hold, release 1.0 | 0 ps | sign-off: -8.2 ps at FF in every mode (23 endpoints in func), +10.5 ps at SS, +5.1 ps at TT; removal met; 11,837 hold buffers from the cts stage and 606 from global route | run 028 (c1b513c) |
-| Clock skew, each tree, SS | at most 50 ps | run 037 on sign-off's SPEF, after the ECO stage's clock balance: core_clk 53.7 ps, cfg_clk 23.3 ps (the tree alone: 96.5 ps on the route SPEF); run 035: 88.8 ps; release 1.0: 118.9 ps | run 037, `make clock-tree` |
+| Clock skew, each tree, SS | at most 50 ps | run 039 on sign-off's SPEF, after the ECO stage's clock balance: core_clk 54.4 ps, cfg_clk 23.7 ps (the tree alone: 93.2 ps on the route SPEF); best run 037: 53.7 ps; release 1.0: 118.9 ps | run 039, scripts/check_clock_tree.sh |
 | Clock skew, release 1.0 | at most 50 ps | core_clk 118.9 ps, cfg_clk 25.0 ps (sign-off SPEF); run 019: 230.8 ps | run 028, `make clock-tree` |
-| Insertion delay, SS | at most 400 ps | run 037 on sign-off's SPEF: core_clk 389.7 ps, cfg_clk 389.8 ps, met (the tree alone: 419.9 ps); run 035: 417.1 ps; release 1.0: 464.3 ps | run 037, `make clock-tree` |
+| Insertion delay, SS | at most 400 ps | run 039 on sign-off's SPEF: core_clk 389.3 ps, cfg_clk 387.1 ps, met; run 037: 389.7 ps; release 1.0: 464.3 ps | run 039, scripts/check_clock_tree.sh |
 | Insertion delay, release 1.0 | at most 400 ps | core_clk 464.3 ps, cfg_clk 364.9 ps (sign-off SPEF); run 019: 577.4 ps | run 028, `make clock-tree` |
-| SLVT share | at most 35% | 7.17% of the final netlist's cells after the ECO stage's swaps (run 035: 6.70%, release 1.0: 6.85%) | run 037, `make slvt-share` |
+| SLVT share | at most 35% | 7.08% of the final netlist's cells after the ECO stage's swaps (run 037: 7.17%, release 1.0: 6.85%) | run 039, scripts/check_vt_share.py |
 | Starting utilization | 54% | 55.07% on the frozen outline after the RTL change (53.99% in run 019); 54.0% without synthesis's buffers (run 036, taken back for global route's congestion); 59.4% after routing (sign-off) | run 028, `make utilization` |
 | Static IR drop at 1.25 x virus power | 3% per rail (sign-off: 2.4% at the virus power) | sign-off at the virus power: 2.30% VDD (16.1 mV), 2.09% VSS in run 037 as in release 1.0, worst at the register-file macros' pins; 2.87% and 2.60% at 1.25 times by linear scaling (doc/ir_report.rst, release 1.0) | run 037; run 028 (c1b513c) |
 | Cells | 104,000 ceiling, about 52,000 planned | 103,059 after synthesis; 95,053 logic cells in the final netlist, buffers and ties aside (sign-off size); 121,180 placed cells | run 028 |
@@ -156,12 +171,13 @@ goals. On its database and netlist the SLVT share (6.85%) and the four-state res
 bist-sim` passes all 14 memories (zero delay, 160 s), `make virus-activity` writes the virus run's activity
 (1,000 s), `make check-views` passes on its views, and the scan shift simulation, once fixed, shifts all 32 chains (922 cycles).
 
-Open after run 038, each listed in signoff/pending with its figure, its attempts and its cause: signal slew on
-67 functional pins at SS (sign-off of run 038) behind two buffers with 105 and 45 loads (electrical; run 037's sign-off failed it on
-18 scan-enable pins and the unbuffered port `scan_out[22]`, which run 038 no longer has), setup and hold in the
-setup at SS (slack; -20.66 ps on run 038's sign-off, where run 037's met it; hold is met), the core_clk skew
-(53.7 ps at SS on run 037's sign-off SPEF against 50, 56.1 ps in run 038's flow; insertion is met), and the
-starting utilization. Routing, LVS, setup, hold and clock slew are met in run
+Open after run 039, each listed in signoff/pending with its figure, its attempts and its cause: the core_clk
+skew (54.4 ps at SS on run 039's sign-off SPEF against 50; best 53.7 ps in run 037; insertion is met at 389.3 ps)
+and the starting utilization (55.07% against 54% within one point). Run 039's sign-off met setup (+3.0 ps at SS),
+hold (+2.8 ps at FF) and every slew and capacitance limit, in every mode and corner, so the slack and electrical
+rows are removed: the whole sign-off failed those two checks only on the rows themselves ("nothing fails under
+the pending row"), and a run of the two alone without the rows passed them. Run 039 took synthesis to the tree from run 038's build folder by content key, so it is not
+from an empty build folder. Routing, LVS, setup, hold and clock slew were met in run
 037's whole sign-off, which did not come from a clean checkout. Release 1.0's open items were:
 
 - setup at SS in func and mbist (-111.7 ps, 1,604 endpoints) and hold at FF (-8.2 ps, 23 endpoints);
@@ -190,7 +206,10 @@ low loads; `scripts/fit_layer_rc.py` fits the values from a routed block (flow/l
 025), and every stage from placement on uses them from commit 679ed9a (with the platform's resistance from
 8c22364), which runs 030 and 031 tried and release 1.0 did not. Repair after detailed routing is the ECO stage (`make eco`), which `make final`
 reads: routing the nets that a repair changes needs about as much memory as a whole route, or more (runs 026, 029
-and 035), so the stage swaps threshold voltages only and keeps every wire (run 035).
+and 035), so the stage swaps threshold voltages only and keeps every wire (run 035). Where a setup path has no
+faster cell left, it moves the clocks by the same swaps in the tree: a driver of the capturing register's clock
+one step slower or one of the launching register's one step faster, kept only where no register below that
+driver loses a margin that it met (commit e9e008b).
 
 The virus workload is sign-off's workload for power and IR, and its macro busy shares are in the specification.
 The hand-off views include a TT Liberty, a pin order table and a port check. The BIST simulation runs without SDF
@@ -239,16 +258,25 @@ because Icarus cannot annotate this flat netlist in reasonable time.
 - Runs 033 and 034 are not from a clean checkout: their build folders took synthesis to the tree from run 032 by
   content key.
 - Runs 033, 034 and 037 are not from a clean checkout: their build folders took earlier stages by content key.
-  Run 038 is, and its flow is this commit's, but it ended before `make final` and the sign-off: no run has taken
-  this flow from a clean checkout to sign-off.
-- The scan-enable split at global route takes 19 minutes for 700 insertions, since each insertion updates the
-  global-route parasitics (run 038); its grouping of pins along their longer side repeats the leaf grouping in
-  flow/clock_balance.tcl, and the two were not made one procedure, so that the flow stays that of run 038.
-- Global route reads nets with many loads well under their routed slew: a BUFx10 with 105 loads read no miss
-  there and 406.5 ps at SS after routing (run 038), against the kit's 320 ps.
+  Run 038 is, and its whole sign-off ran on the flow of 2aed60b (its last part later, from the same build folder
+  by content key). Run 039 took synthesis to the tree from run 038's folder by content key, so no
+  run has taken this commit's flow from an empty build folder to sign-off.
+- Global route reads nets with many loads well under their routed slew: a BUFx10 with 105 loads within 15 x 8 um
+  read 226.3 ps at its far pins there and 389.8 ps after routing (run 038, route SPEF), against the kit's 320 ps.
+  The grt stage therefore splits the logic loads of nets with more than 40 of them (flow/fanout.tcl, commit
+  78b2f70), but only where the driver has 100 ps of setup slack on placement's estimate; a critical net with many
+  loads keeps the gap.
+- Run 039 meets setup at sign-off by +3.0 ps, the ECO stage's margin: the repost queue's `behind` paths read
+  +35.7 ps or more at global route and -47.1 ps after routing (route SPEF), and the ECO's threshold-voltage swaps
+  and two clock moves recovered the rest. A route that loses more on those paths would leave a miss that only a
+  new global route can repair.
+- A balanced rebuild of placement's buffer chains (trees of more than 64 loads and three buffers in series) was
+  tried on run 038's tree and left setup at -40.2 ps after repair against +27.6 ps without it (placement's
+  estimate), so the chains stay, and the repost queue's select still passes six buffers in series.
 - The ECO stage can only move a cell one or two threshold-voltage steps: a miss on a path whose cells are at the
   end of the ladder (as the scan_in[5] path's R hold buffers were, or run 037's two SL scan-enable drivers) needs
-  another stage's repair. Its clock balance is greedy and stops at 53.7 ps of skew (run 037): the macro clock pins
+  another stage's repair. Its clock moves for setup change the arrivals that `make clock-tree` reads after the
+  clock balance, and are judged only by the timing margins and the clock slew, not by the skew target. Its clock balance is greedy and stops at 53.7 ps of skew (run 037): the macro clock pins
   are the earliest sinks, and their leaves may not go slower past 72 ps of slew at SS.
 - Each sink's early arrival at SS, without derates, lies about 18.6 ps (5%) under its late one, because the kit's
   Liberty views give every input pin a capacitance range whose lower bound the early arrivals use (run 037), and
