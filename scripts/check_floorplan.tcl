@@ -32,25 +32,15 @@ proc load_design {file} {
   return [ord::get_db_block]
 }
 
-# Utilization at the floorplan
-puts "check: utilization of $floorplan_file"
+# Core outline at the floorplan
+puts "check: core outline of $floorplan_file"
 if {![file exists $floorplan_file]} { error "check: $floorplan_file does not exist" }
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan_file
 set block [[$floorplan_db getChip] getBlock]
 set dbu [$block getDbUnitsPerMicron]
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-}
 set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy]}]
-set utilization [expr {100.0 * $used / $core_area}]
-puts [format "check: utilization %.1f%%, core %.2f x %.2f um" $utilization \
-  [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
-if {abs($utilization - 54.0) > 1.0} { fail [format "utilization %.1f%% is not within 1 point of 54%%" $utilization] }
+puts [format "check: core %.2f x %.2f um" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - 2.0) > 0.05} { fail [format "core aspect %.3f is not 2:1 with the long side east-west" $aspect] }
 

@@ -54,6 +54,7 @@ step reset-x make -s reset-x
 # flow through global placement, with the floorplan and early checks
 step place make -s place
 step floorplan-check make -s check-floorplan
+step utilization make -s utilization
 step signoff-early make -s early
 collect signoff-function
 
