@@ -6,6 +6,13 @@ create_clock -name cfg_clk -period 2500 -waveform {0 1250} [get_ports cfg_clk]
 set_clock_uncertainty -setup 38 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Allow 25 ps of skew between the core_clk and cfg_clk pins in either direction, because the crossings between them
+# are timed as synchronous with aligned pins and lie inside the block
+set_clock_uncertainty -setup 63 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup 63 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 33 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold 33 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
 # Hold test_mode low because the reset synchronizers are in use during memory BIST
 set_case_analysis 0 [get_ports test_mode]
 
@@ -28,6 +35,11 @@ set_timing_derate -late -net_delay 1.05
 # Derate the macros twice as much because they have a typical view only
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+
+# Lengthen the macros' setup and hold times by 10% for the same reason; OpenSTA applies the early check derate to
+# hold checks, so both take 1.10
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 
 source /opt/signoff/sdc.tcl
 

@@ -36,13 +36,12 @@ SDC). The block finds the phase itself from a ``cfg_clk`` flop that toggles ever
 needed.
 
 The block times the paths between the two clocks as synchronous, with one core period each and no synchronizer.
-It was timed with both rising edges aligned at its pins, so your tree must deliver the two clocks to the pins
-balanced to each other. These paths lie inside the block and are not in the Liberty models, so a skew between
-the two pins comes off their slack without showing in your timing run. The skew that they allow has not been
-derived. Inside the block
-the two trees' mean insertion delays differ by 47.0 ps at SS (release 1.0, run 028, ``make clock-tree`` with the
-sign-off SPEF). The Liberty models contain the insertion delay of the block's own trees in their arcs, so you add no
-latency for them.
+Its functional and BIST constraints allow 25 ps of skew between the rising edges at the ``core_clk`` and ``cfg_clk``
+pins in either direction, as an inter-clock uncertainty added to the common one (63 ps for setup and 33 ps for
+hold). Your tree must deliver the two clocks to the pins within that skew. These paths lie inside the block and are
+not in the Liberty models, so a skew between the two pins comes off their slack without showing in your timing
+run. The Liberty models contain the insertion delay of the block's own trees in their arcs, so you add no latency
+for them.
 
 In scan shift your clock controller drives ``scan_clk`` on both ``core_clk`` and ``cfg_clk``, from the same
 edge. The block has no clock multiplexer of its own.

@@ -672,9 +672,11 @@ needs no exception. A ``cfg_clk`` flop toggles every cycle, and the core samples
 marks the core cycle ending on a ``cfg_clk`` edge. The core changes its signals toward ``u_cfg`` only in that
 cycle and samples the slave's once per ``cfg_clk`` cycle.
 
-Setup uncertainty is 38 ps and hold uncertainty 8 ps on all clocks. Timing is signed off at SS (0.63 V, 100 C)
-and FF with 5% OCV. The fakeram and fakeregfile macros have a typical Liberty view only and get a 10% derate, and
-every figure that rests on them is an estimate.
+Setup uncertainty is 38 ps and hold uncertainty 8 ps on all clocks, and paths between ``core_clk`` and
+``cfg_clk`` take 25 ps more of each for the skew between the two clock pins (*Waitara-RME integration notes*).
+Timing is signed off at SS (0.63 V, 100 C) and FF with 5% OCV. The fakeram and fakeregfile macros have a typical
+Liberty view only and get a 10% derate on their delays and on their setup and hold times, and every figure that
+rests on them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -1305,7 +1307,7 @@ The project's own scripts cover what ``signoff`` does not measure.
      - a pattern shifted through each of the 32 chains of the final netlist and compared at ``scan_out``
      - every chain
    * - four-state reset simulation (``make reset-x``, Icarus)
-     - both resets at minimum length from an unknown state
+     - the RTL, with both resets at minimum length (3 ``core_clk`` and 3 ``cfg_clk`` cycles) from an unknown state
      - no ``tready``, ``tvalid``, AXI4-Lite ready or valid, or ``cfg_irq`` unknown after reset
    * - SLVT share
      - SLVT cells over all cells of the final netlist
