@@ -115,14 +115,11 @@ module reset_x_tb;
   endtask
 
   initial begin
-    // Hold both resets from time zero, then release them
-    $display("reset-x: both resets low from time zero");
-    repeat (8) @(posedge core_clk);
-    #0.3 checking = 1;
-    repeat (4) @(posedge core_clk);
-    #0.3 core_rst_n = 1;
-    repeat (2) @(posedge cfg_clk);
-    #0.3 cfg_rst_n = 1;
+    // Hold each reset for its minimum low time from time zero
+    $display("reset-x: core_rst_n low for 3 core cycles and cfg_rst_n for 3 cfg_clk cycles from time zero");
+    #3.2 checking = 1;
+    #0.55 core_rst_n = 1;
+    #3.75 cfg_rst_n = 1;
     $display("reset-x: released, waiting through the counter sweep");
     repeat (200) @(posedge core_clk);
 
