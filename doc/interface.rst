@@ -40,7 +40,9 @@ ended every stream holds its ``tready`` low and the AXI4-Lite slave holds ``cfg_
 An access that you present during a core reset or the sweep is taken after the sweep and carried out
 normally. An AXI4-Lite access that was accepted before the core reset and is still unanswered
 (neither ``cfg_bvalid`` nor ``cfg_rvalid`` high yet) is answered with SLVERR, and whatever it changed is cleared
-by the reset. The streams ``rts``, ``rcv`` and ``cpl`` then stay closed until you
+by the reset. A write counts as accepted once its address or its data has been taken, and the slave takes the
+other half after the sweep and answers the write with SLVERR.
+The streams ``rts``, ``rcv`` and ``cpl`` then stay closed until you
 write ``SESSION`` (below). ``get_tvalid`` and ``trg_tvalid`` are low from the first core edge of the reset
 until new work leaves.
 
@@ -316,8 +318,11 @@ Matching
 The block admits one operation a cycle, an RTS lookup or a receive post, and alternates between the two
 streams when both wait. Its results are those of carrying the operations out one at a time in admission
 order. Within each stream the admission order is the stream's order. Between the streams the order of two
-operations that reach the block within 8 cycles of each other is free, and the outcome is that of one of the
+operations whose handshakes are within 8 cycles of each other is free, and the outcome is that of one of the
 two orders.
+The order is also free between operations of the two streams that wait in the block together while it holds its
+input (all pending-get entries armed, ``get_tready`` low, a search, or a re-admitted receive), since the block
+then admits whichever stream can go and alternates when both can.
 
 Receives are ranked by posting order and unexpected RTS by arrival order. Each receive and each RTS gets a
 40-bit number when it is admitted. When a number counter wraps to zero, every live entry and operation of that
@@ -360,7 +365,10 @@ wildcard table as an exact entry.
 A wildcard receive takes the oldest unexpected RTS that it matches. To find it the block reads every stored
 RTS, one a cycle, unless no unexpected RTS is stored whose context agrees with the receive's in bits 5:0. The search holds the receive
 stream for up to 512 cycles. RTS lookups go on meanwhile, and an RTS that the searching receive would match
-waits until the search has ended. With no match the receive is posted in the wildcard table.
+waits until the search has ended, and the RTS behind it wait with it.
+With no match the receive is posted in the wildcard table. A searching receive is decided when its search ends,
+after every RTS admitted during the search, so an RTS that frees a wildcard-table entry in that time can keep the
+searching receive from being returned.
 
 When the wildcard table is full, the receive is returned. The block enters return mode, logs the receive's
 handle in ``RETURN``, raises the interrupt, and returns every receive admitted after it as well, counting them
@@ -425,9 +433,12 @@ If the descriptor of an unexpected RTS is uncorrectable when a receive takes it,
 RTS (with its key and handle, initiator 0) instead of the GET, logs the word in ``ECC_ERROR``, and frees the
 entry. The order of that RTS against later RTS of its key is then not kept. The receive is neither lost nor
 returned for this. It is admitted again with its own number, ahead of every receive that the block has not yet
-admitted when it finds the error (up to five receives admitted after it are already past that point and go first).
+admitted when it finds the error (up to five receives admitted after it are already past that point and go first,
+apart from a wildcard receive that is still searching).
 It is then handled as if it were new, so it can take another unexpected RTS, be posted, or start a search, and it
 is returned only as any other receive is, when the wildcard table is full or return mode has begun ahead of it.
+An exact receive admitted again while a wildcard receive searches can take an RTS that both match, and the search
+then starts again and takes the next oldest.
 While return mode is on, such a receive waits, and it is admitted again once ``RETURN_ACK`` has ended return mode,
 ahead of the receives that you repost.
 
@@ -468,7 +479,9 @@ Counters and triggers
 There are 256 counters, each with a 26-bit count, a 26-bit threshold, a 4-bit trigger number and an enable.
 When an increment makes the count equal to the threshold and the counter is enabled, trigger n sends one beat
 on ``trg``. A count that passes its threshold again after wrapping fires again. An uncorrectable counter word
-leaves the counter disabled, with its other fields as read, and is logged.
+leaves the counter disabled, with its other fields as read, and is logged. A register access that meets such a word
+is carried out on the word as read with enable cleared. A read returns enable 0, and a ``COUNTER_CONFIG`` write
+whose byte 3 is enabled sets the enable that it writes.
 
 AXI4-Lite accesses to a counter (``COUNTER_*`` registers) and completions are carried out one at a time in
 the order in which the block accepts them, and none is lost. Whether a register access to a counter lands
@@ -481,7 +494,13 @@ AXI4-Lite registers
 
 The slave takes one access at a time. Write and read addresses are byte addresses, and the low two bits are
 ignored. Writes with any ``cfg_wstrb`` bit low write only the enabled bytes. ``cfg_awprot`` and
-``cfg_arprot`` are ignored. An access to an unmapped address answers SLVERR. Reads have no side effects.
+``cfg_arprot`` are ignored. An access to an unmapped address answers SLVERR.
+Bits that a register does not name read as 0, and so does a write-only register or field (``RETURN_ACK``,
+``SEQ_LOAD``, ``BIST_CONTROL`` start). A write to a read-only register is answered OKAY and changes nothing, unless
+its row says that a write clears it. A write clears ``CPL_ERROR_COUNT``, ``ECC_COUNT`` or ``ECC_ERROR`` whatever its
+strobes. Reads have no side effects, except that a ``COUNTER_COUNT`` or ``COUNTER_CONFIG`` read writes the counter
+word back like every counter access. It therefore takes an armed CT injection, stores a corrected word corrected,
+and logs and disables an uncorrectable word.
 ``cfg_irq`` is high while any enabled bit of ``IRQ_STATUS`` is set, and changes on ``cfg_clk``.
 
 .. list-table::
@@ -520,7 +539,7 @@ ignored. Writes with any ``cfg_wstrb`` bit low write only the enabled bytes. ``c
    * - 0x0018
      - ``RETURN``
      - RO
-     - [15:0] handle of the first returned receive, [31:16] returned receives (saturating)
+     - [15:0] handle of the first returned receive, [31:16] returned receives, the first included (saturating)
    * - 0x001C
      - ``RETURN_ACK``
      - WO
@@ -529,11 +548,13 @@ ignored. Writes with any ``cfg_wstrb`` bit low write only the enabled bytes. ``c
      - ``CPL_ERROR``
      - RO
      - last dropped completion: [7:0] index, [9:8] generation, [17:10] session, [19:18] kind
-       (1 not armed, 2 stale generation, 3 second error, 0 stale session), [31] valid
+       (1 not armed, 2 stale generation, 3 second error, 0 stale session), [31] valid.
+       Where several causes hold, kind names the first of stale session, not armed and stale generation.
+       A completion for an entry whose GET has not yet left the block may be logged as kind 1 or 2.
    * - 0x0024
      - ``CPL_ERROR_COUNT``
      - RO
-     - dropped completions (saturating); a write of any value clears it and ``CPL_ERROR``
+     - [15:0] dropped completions, saturating at 65,535. A write of any value clears it and ``CPL_ERROR``.
    * - 0x0028
      - ``BLOCKED``
      - RO
@@ -555,6 +576,8 @@ ignored. Writes with any ``cfg_wstrb`` bit low write only the enabled bytes. ``c
      - RW
      - [3:0] memory (table below), [14:8] bit A, [22:16] bit B, [24] flip A, [25] flip B, [31] armed.
        While armed, the next write to that memory flips the chosen code-word bits, then armed clears.
+       Memory values 14 and 15 arm nothing. With bit A equal to bit B and both flips set, that bit is flipped
+       once. BIST writes neither take nor clear an armed injection.
    * - 0x0050
      - ``COUNTER_SELECT``
      - RW
