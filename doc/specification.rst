@@ -312,6 +312,7 @@ The decoder computes the syndrome as the stored check bits XOR the check bits of
 * An even, non-zero syndrome is an uncorrectable word. It is counted, logged in ``ECC_ERROR[m]`` with address
   and syndrome, and sets ``IRQ_STATUS[0]``.
 
+Only words of live entries are checked, and a word read from a free entry is neither corrected, counted nor logged.
 A corrected word is used as corrected and is not written back. Its next write replaces it. What each unit does
 with an uncorrectable word is stated in *Waitara-RME interface* and, for the internal cases, in the pipeline
 sections below.
@@ -461,8 +462,9 @@ matching entry by arrival age. It takes at most 512 cycles.
 
 During the walk only the receive stream waits, and RTS lookups go on. M1 compares each entering RTS with W's
 value and masks while W is in M2 to M4 or walking, and holds an RTS that W matches until W's decision, or until
-the walk ends if W walks. Only receives remove UK entries, and they are held. The entries that the walk has
-passed therefore cannot change under it.
+the walk ends if W walks. Only receives remove UK entries, and new receives are held. An exact receive admitted
+again from the repost queue can still take an entry during the walk. If the walk has found a match, W then does not
+take it at the end of the walk but walks again from the start, which lengthens the search.
 
 When the walk ends, W enters M1 once more as a directed operation with the chosen bank and index, which M4 takes
 without a search. W keeps its posting number. With no match W goes to the CAM, or returns.
@@ -560,7 +562,8 @@ increment through only if the trigger queue has room for all increments in C2 to
 thus stops ``cpl`` without losing a trigger.
 
 An uncorrectable CT word is logged and written back with enable cleared and the other fields as read, and the
-increment is not applied. A register access that meets such a word is carried out on the word as read.
+increment is not applied. A register access that meets such a word is carried out on the word as read with
+enable cleared.
 
 Stalls and bypasses
 -------------------
@@ -1156,7 +1159,8 @@ model-checked before the match pipeline RTL was written (doc/models.rst). The mo
 * ``first`` is 1 exactly when every earlier RTS of the key has been answered by GET or ACCEPT as the initiator
   sees it, so an answer still on its way counts as not answered. Resends go oldest first, and a new RTS may be
   sent while an older one is rejected, with ``first`` 0.
-* An RTS that a searching wildcard receive would match waits, and RTS of other keys go on.
+* An RTS that a searching wildcard receive would match waits, and so do the RTS behind it, since the RTS stream
+  keeps its order.
 * ``RETURN_ACK`` ends return mode, and gets its response, only after every receive accepted before the write has
   been admitted and returned. The first rule, which ended return mode at once, let a receive waiting in the skid
   buffer overtake the returned ones (the model's counterexample 1).
