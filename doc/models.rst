@@ -228,7 +228,8 @@ The models had to fix the following points. The specification must state each of
   sees it. An answer still in flight counts as not answered.
 * Resends go oldest first. An initiator may send a new RTS while an older one is rejected, and it carries
   ``first`` = 0.
-* An RTS that a walking wildcard would match waits at M1. RTS of other keys go on.
+* An RTS that a walking wildcard would match waits at M1. In the model RTS of other keys go on. The block's RTS
+  stream keeps its order, so there the RTS behind a held RTS wait with it.
 * ``RETURN_ACK`` takes effect behind every receive accepted before it, as above.
 * M4 decides from the valid flops with a bypass from M5. The word comes from the insert in M5, else the newest
   queued insert, else the M2 read as updated by drains while the operation is in M3 and M4. No other stall or

@@ -313,7 +313,8 @@ The decoder computes the syndrome as the stored check bits XOR the check bits of
   and syndrome, and sets ``IRQ_STATUS[0]``.
 
 Only words of live entries are checked, and a word read from a free entry is neither corrected, counted nor logged.
-A corrected word is used as corrected and is not written back. Its next write replaces it. What each unit does
+A corrected word is used as corrected. A CT word is written back by the access that read it (C5), so it is
+stored corrected. The other memories do not write a corrected word back, and its next write replaces it. What each unit does
 with an uncorrectable word is stated in *Waitara-RME interface* and, for the internal cases, in the pipeline
 sections below.
 
@@ -588,7 +589,7 @@ The list is complete, and it is the one that the pipeline model is built from.
    * - stall
      - M1
      - wildcard receive in M2 to M4 or walking
-     - holds the receive stream, and every RTS that it matches
+     - holds the receive stream, and every RTS that it matches with the RTS behind it
    * - stall
      - ``u_get``
      - ``get_tready`` low
