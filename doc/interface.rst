@@ -436,11 +436,11 @@ returned for this. It is admitted again with its own number, ahead of every rece
 admitted when it finds the error (up to five receives admitted after it are already past that point and go first,
 apart from a wildcard receive that is still searching).
 It is then handled as if it were new, so it can take another unexpected RTS, be posted, or start a search, and it
-is returned only as any other receive is, when the wildcard table is full or return mode has begun ahead of it.
-An exact receive admitted again while a wildcard receive searches can take an RTS that both match, and the search
-then starts again and takes the next oldest.
-While return mode is on, such a receive waits, and it is admitted again once ``RETURN_ACK`` has ended return mode,
-ahead of the receives that you repost.
+is returned only when it finds the wildcard table full itself. An exact receive admitted again while a wildcard
+receive searches can take an RTS that both match, and the search then starts again and takes the next oldest.
+While return mode is on, or while a receive admitted before it may still start return mode, such a receive waits,
+and it is admitted again once ``RETURN_ACK`` has ended return mode, ahead of the receives that you repost. It is
+therefore never counted in a ``RETURN`` that a receive posted after it began.
 
 Pending gets and completions
 ----------------------------

@@ -485,15 +485,22 @@ and of the end of a walk, and is admitted when all of these hold:
 
 * the credits for the result queue and PG are met, as for every operation;
 * return mode is off;
-* for an exact receive, the PR write queue has room, and for a wildcard receive, no search is active.
+* no receive and no end of a walk is in M2 to M4, since either may still start return mode;
+* for an exact receive, the PR write queue has room and no receive from the queue is searching, and for a
+  wildcard receive, no search is active.
 
-A receive that fails in M6 in cycle t while the queue is empty is admitted at M1 again in cycle t + 2, if the
-conditions above are met, and receives queued behind it follow one a cycle under the same conditions. It is
-processed from the UK search as if it were new, with its own posting number, so it can take another unexpected
-RTS, be inserted in a PR way or the CAM, or start a walk. It is returned only as any receive is, when it finds the
-CAM full, which starts return mode with its handle logged, or when an operation admitted before it has started
-return mode by its M4. At the ports the REJECT leaves in M7 (cycle t + 1), and when the re-admitted exact receive
-takes another unexpected RTS, its GET leaves seven cycles after the REJECT.
+The third condition is registered at the end of the cycle before, from M1 to M3. The fourth keeps the receives
+behind a re-admitted wildcard receive, which were posted after it, from starting return mode before its search
+ends.
+
+A receive that fails in M6 in cycle t while the queue is empty is admitted at M1 again in cycle t + 2 if the
+conditions above are met, which behind receives admitted in cycles t - 1 and t is cycle t + 4. Each receive
+queued behind it follows four cycles after the one ahead, once that one has passed M4. It is processed from the
+UK search as if it were new, with its own posting number, so it can take another unexpected RTS, be inserted in a
+PR way or the CAM, or start a walk. It is returned only when it finds the CAM full, which starts return mode with
+its handle logged, because no operation admitted before it can still start return mode. At the ports the REJECT
+leaves in M7 (cycle t + 1), and when the exact receive admitted again in cycle t + 2 takes another unexpected
+RTS, its GET leaves seven cycles after the REJECT.
 
 From cycle t + 1 until the queue is empty, M1 admits no receive from ``u_rcv_in``. RTS lookups and the end of a
 walk go on. In return mode the hold is lifted, because every receive admitted then is returned in M4 and reads no

@@ -191,6 +191,7 @@ module rme_match_pipe #(
   logic wrap_rts;
 
   logic search_active_q;
+  logic search_replayed_q;
   logic [63:0] search_key_q;
   logic search_any_source_q;
   logic search_any_tag_q;
@@ -221,6 +222,7 @@ module rme_match_pipe #(
   logic replay_wild;
   logic replay_waiting;
   logic repost_hold;
+  logic replay_hold_q;
   logic descriptor_error_q;
 
   logic return_active_q;
@@ -362,7 +364,10 @@ module rme_match_pipe #(
   assign rcv_wild = rcv_data[88] || rcv_data[89];
   assign rts_request = rts_valid && !rts_blocked && uk_space_ok;
   assign rcv_request = rcv_valid && !search_active_q && !repost_hold && (rcv_wild || pr_space_ok);
-  assign replay_request = replay_waiting && !return_active_q
+  // Hold the head of the repost queue while an operation ahead of it may still start return mode,
+  // because that operation may have been posted after the head. A search by a receive from the queue
+  // holds it too, since the receives queued behind that one were posted after it.
+  assign replay_request = replay_waiting && !return_active_q && !replay_hold_q && !search_replayed_q
                        && (replay_wild ? !search_active_q : pr_space_ok);
   assign walk_request = walk_state_q == WALK_DONE;
 
@@ -399,6 +404,19 @@ module rme_match_pipe #(
     end
     else if (admit_rts || admit_rcv) begin
       last_rcv_q <= admit_rcv;
+    end
+  end
+
+  // Register the receives and walk ends that will be in M2 to M4. This keeps the stage decode out
+  // of the repost queue paths, which are the closest to the cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_hold_q <= 1'b0;
+    end
+    else begin
+      replay_hold_q <= admit_replay || admit_walk || admit_rcv
+                    || (m2_q.valid && (m2_q.kind == KIND_RCV || m2_q.kind == KIND_WALK))
+                    || (m3_q.valid && (m3_q.kind == KIND_RCV || m3_q.kind == KIND_WALK));
     end
   end
 
@@ -1061,12 +1079,15 @@ module rme_match_pipe #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       search_active_q <= 1'b0;
+      search_replayed_q <= 1'b0;
     end
     else if ((admit_rcv && rcv_wild) || (admit_replay && replay_wild)) begin
       search_active_q <= 1'b1;
+      search_replayed_q <= admit_replay;
     end
     else if (search_end) begin
       search_active_q <= 1'b0;
+      search_replayed_q <= 1'b0;
     end
   end
 
