@@ -364,11 +364,13 @@ wildcard table as an exact entry.
 
 A wildcard receive takes the oldest unexpected RTS that it matches. To find it the block reads every stored
 RTS, one a cycle, unless no unexpected RTS is stored whose context agrees with the receive's in bits 5:0. The search holds the receive
-stream for up to 512 cycles. RTS lookups go on meanwhile, and an RTS that the searching receive would match
-waits until the search has ended, and the RTS behind it wait with it.
-With no match the receive is posted in the wildcard table. A searching receive is decided when its search ends,
-after every RTS admitted during the search, so an RTS that frees a wildcard-table entry in that time can keep the
-searching receive from being returned.
+stream for at most N + 13 cycles, where N is the number of RTS that it reads (at most 512), those stored when it
+starts and those of other keys stored during it. RTS stored during the search and receives admitted again after
+an uncorrectable descriptor can add to it, as *Waitara-RME specification* ("Wildcard receive") details. RTS
+lookups go on meanwhile, and an RTS that the searching receive would match waits until the search has ended, and
+the RTS behind it wait with it. With no match the receive is posted in the wildcard table. A searching receive is
+decided when its search ends, after every RTS admitted during the search, so an RTS that frees a wildcard-table
+entry in that time can keep the searching receive from being returned.
 
 When the wildcard table is full, the receive is returned. The block enters return mode, logs the receive's
 handle in ``RETURN``, raises the interrupt, and returns every receive admitted after it as well, counting them

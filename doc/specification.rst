@@ -459,7 +459,24 @@ A wildcard receive W cannot use the hash. M1 admits it and admits no further rec
 If the occupancy count of W's context bucket is zero, W goes to the CAM, or returns if the CAM is full.
 Otherwise W starts a walk over the live UK entries and the UK queue, one entry a cycle, alternating between the
 banks where both have live entries so that the other bank can drain its queue. The walk keeps the oldest
-matching entry by arrival age. It takes at most 512 cycles.
+matching entry by arrival age.
+
+The walk keeps a position in each bank, the last entry that it read there. In each cycle it picks the lowest live
+entry above the position of the other bank, or of the same bank once the other has none left, from the valid
+flags as they stand, so the pick runs from registers to registers. An RTS stored behind a position is not read,
+which is safe because M1 holds every RTS that W matches. While the walk reads one bank alone, it leaves that bank
+to the UK queue for a cycle whenever an insert waits for it, so that RTS lookups go on.
+
+With W in M1 in cycle 0 and the result path open, M1 takes the next receive by cycle N + 13 + Q + Y + P. N is
+the number of entries read, which are the live entries when the walk starts and those stored ahead of a position
+during it, at most 512. Q is the number of inserts still in the UK queue at W's M4, Y the number of cycles left to
+the UK queue, and P the number of cycles in which a receive admitted again reads the UK banks. The 13 cycles are
+W in M1 to M4 (4), one cycle of drain, at most one cycle in which the walk finds a bank exhausted while the other
+still has live entries, three cycles of flush and the directed W in M1 to M4 (4). With all 512 entries live the
+stream is held for 524 cycles, since no bank is found exhausted after its entry 255 is picked. One live entry
+holds it for 14 cycles and 64 for 77. A receive admitted again that takes a UK entry during the walk makes W
+start over at its directed M4, if W has found a match, and each restart adds at most 8 + Q + N + 1 + Y + P cycles
+with the counts of the new walk.
 
 During the walk only the receive stream waits, and RTS lookups go on. M1 compares each entering RTS with W's
 value and masks while W is in M2 to M4 or walking, and holds an RTS that W matches until W's decision, or until
@@ -1303,8 +1320,9 @@ without a drain, which was believed unreachable, and catches the mutant in it. W
   restarts with the same parity. Case 4, which follows the readies edge by edge, therefore passes with it.
 * ``m4_walk`` stuck at 1 in the UD bank select changes the UD address only in cycles in which no UD macro is
   enabled, and no port shows it.
-* The occupancy load of a context bucket is checked by a search in 9 of the 64 buckets. A search costs 512
-  cycles, and searching every bucket would add about 7 s of simulation. Every bucket's skip is checked.
+* The occupancy load of a context bucket is checked by a search in 9 of the 64 buckets. A search costs one cycle
+  for each stored RTS plus 13, which is 18 cycles with the five RTS of that test, so searching every bucket would
+  add about 0.4 s of simulation. Every bucket's skip is checked.
 * The ``RETURN`` count's saturation at 65,535 receives is not reached. It is the one branch that coverage misses.
 
 The project's own scripts cover what ``signoff`` does not measure.

@@ -202,7 +202,11 @@ module rme_match_pipe #(
   logic search_end;
 
   logic [2:0] walk_state_q;
-  logic [8:0] walk_pos_q;
+  logic walk_pending_q;
+  logic walk_bank_q;
+  logic [1:0][7:0] walk_last_q;
+  logic [1:0] walk_fresh_q;
+  logic [1:0] walk_done_q;
   logic [2:0] drain_left_q;
   logic [1:0] flush_q;
   logic best_valid_q;
@@ -291,6 +295,8 @@ module rme_match_pipe #(
   logic uk_queue_popping;
   logic uk_queue_has_waiting;
   logic uk_queue_head_bank;
+  logic [1:0][255:0] uk_valid_flags;
+  logic walk_yield;
   logic walk_ready;
   logic walk_bank;
   logic [7:0] walk_index;
@@ -350,7 +356,9 @@ module rme_match_pipe #(
                      + 2'(m4_q.valid && m4_q.kind == KIND_RTS);
   assign pr_space_ok = 4'(pr_queue_waiting) + 4'(pr_reserved) + 4'd1 - 4'(pr_queue_has_waiting) <= 4'd4;
   assign uk_space_ok = 4'(uk_queue_waiting) + 4'(uk_reserved) + 4'd1
-                     - 4'(uk_queue_has_waiting && !(walk_state_q == WALK_SCAN && walk_pos_q[0] == uk_queue_head_bank))
+                     - 4'(uk_queue_has_waiting
+                          && !(walk_state_q == WALK_SCAN && walk_pending_q && walk_bank_q == uk_queue_head_bank
+                               && !walk_done_q[!walk_bank_q]))
                      <= 4'd4;
 
   // Hold an RTS that the searching wildcard receive would match
@@ -519,10 +527,14 @@ module rme_match_pipe #(
     .bucket  (m1_bucket)
   );
 
+  // Leave the bank to the UK queue for a cycle when the walk reads it alone and an insert waits for
+  // it, so that RTS lookups go on
+  assign walk_yield = walk_done_q[!walk_bank_q] && uk_queue_has_waiting && uk_queue_head_bank == walk_bank_q;
+
   // Drive the bank reads of M2
   assign pr_read_next = admit_rts;
   assign uk_read_next = (admit_rcv && !rcv_wild) || (admit_replay && !replay_wild);
-  assign walk_read_next = walk_state_q == WALK_SCAN && !uk_read_next;
+  assign walk_read_next = walk_state_q == WALK_SCAN && walk_pending_q && !uk_read_next && !walk_yield;
 
   // M2 to M4 registers
 
@@ -1136,6 +1148,80 @@ module rme_match_pipe #(
     candidate_handle_q <= walk_handle;
   end
 
+  // Pick the next entry, the lowest live one above the last read, from the other bank while it has
+  // one. An RTS stored behind the position is not read, which is safe because M1 holds every RTS
+  // that the search would match.
+  logic walk_step;
+  logic walk_next_bank;
+  logic [7:0] walk_from;
+  logic [255:0] walk_above;
+  logic walk_found;
+  logic [7:0] walk_found_index;
+
+  assign walk_step = (walk_state_q == WALK_DRAIN || walk_state_q == WALK_SCAN)
+                  && (!walk_pending_q || walk_read_next);
+  assign walk_next_bank = walk_done_q[!walk_bank_q] ? walk_bank_q : !walk_bank_q;
+  assign walk_from = walk_last_q[walk_next_bank];
+
+  // Mark the entries above the last one read, from a decode of each half of its index
+  always_comb begin
+    logic [15:0] high_above;
+    logic [15:0] high_equal;
+    logic [15:0] low_above;
+
+    for (int h = 0; h < 16; h++) begin
+      high_above[h] = 4'(h) > walk_from[7:4];
+      high_equal[h] = 4'(h) == walk_from[7:4];
+      low_above[h] = 4'(h) > walk_from[3:0];
+    end
+    for (int i = 0; i < 256; i++) begin
+      walk_above[i] = walk_fresh_q[walk_next_bank] || high_above[i / 16]
+                   || (high_equal[i / 16] && low_above[i % 16]);
+    end
+  end
+
+  // Find the lowest marked live entry, halving the candidates at each level. Node e of a level
+  // overwrites node e of the level below, which has already been read.
+  always_comb begin
+    logic [255:0] found;
+    logic [255:0][7:0] offset;
+
+    found = uk_valid_flags[walk_next_bank] & walk_above;
+    offset = '0;
+    for (int l = 0; l < 8; l++) begin
+      for (int e = 0; e < (128 >> l); e++) begin
+        offset[e] = found[2*e] ? offset[2*e] : offset[2*e + 1] | 8'(1 << l);
+        found[e] = found[2*e] || found[2*e + 1];
+      end
+    end
+    walk_found = found[0] && !walk_done_q[walk_next_bank];
+    walk_found_index = offset[0];
+  end
+
+  // Step the position, and mark a bank done once no live entry is left above it
+  always_ff @(posedge clk) begin
+    if (!rst_n || walk_start || walk_restart) begin
+      walk_pending_q <= 1'b0;
+      walk_bank_q <= 1'b1;
+      walk_fresh_q <= 2'b11;
+      walk_done_q <= 2'b00;
+    end
+    else if (walk_step) begin
+      walk_pending_q <= walk_found;
+      walk_done_q[walk_next_bank] <= !walk_found || &walk_found_index;
+      if (walk_found) begin
+        walk_bank_q <= walk_next_bank;
+        walk_fresh_q[walk_next_bank] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_step && walk_found) begin
+      walk_last_q[walk_next_bank] <= walk_found_index;
+    end
+  end
+
   assign walk_better = candidate_valid_q
                     && (!best_valid_q || ranks_older(candidate_lap_q ^ arrival_lap_q, candidate_seq_q,
                                                      best_lap_q ^ arrival_lap_q, best_seq_q));
@@ -1143,7 +1229,6 @@ module rme_match_pipe #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_state_q <= WALK_IDLE;
-      walk_pos_q <= '0;
       drain_left_q <= '0;
       flush_q <= '0;
       best_valid_q <= 1'b0;
@@ -1154,7 +1239,6 @@ module rme_match_pipe #(
           if (walk_start || walk_restart) begin
             walk_state_q <= WALK_DRAIN;
             drain_left_q <= drain_start;
-            walk_pos_q <= '0;
             best_valid_q <= 1'b0;
           end
           else if (search_end) begin
@@ -1170,12 +1254,9 @@ module rme_match_pipe #(
           end
         end
         WALK_SCAN: begin
-          if (walk_read_next) begin
-            walk_pos_q <= walk_pos_q + 9'd1;
-            if (walk_pos_q == '1) begin
-              walk_state_q <= WALK_FLUSH;
-              flush_q <= '0;
-            end
+          if (walk_step && !walk_found && walk_done_q[!walk_next_bank]) begin
+            walk_state_q <= WALK_FLUSH;
+            flush_q <= '0;
           end
         end
         WALK_FLUSH: begin
@@ -1398,8 +1479,8 @@ module rme_match_pipe #(
     .read_next        (uk_read_next),
     .read_index       (m1_uk_index),
     .walk_read_next   (walk_read_next),
-    .walk_bank_next   (walk_pos_q[0]),
-    .walk_index_next  (walk_pos_q[8:1]),
+    .walk_bank_next   (walk_bank_q),
+    .walk_index_next  (walk_last_q[walk_bank_q]),
     .lookup_key       (m3_q.key),
     .lookup_index     (m3_q.uk_index),
     .lookup_hit       (uk_lookup_hit),
@@ -1414,6 +1495,7 @@ module rme_match_pipe #(
     .walk_key         (walk_key),
     .walk_seq         (walk_seq),
     .walk_handle      (walk_handle),
+    .valid_flags      (uk_valid_flags),
     .lookup_valid     (uk_lookup_valid),
     .lookup_lap       (uk_lookup_lap),
     .state_index      (m5_q.uk_index),

@@ -34,6 +34,9 @@ module rme_unexpected_store (
   output logic [39:0]           walk_seq,
   output logic [15:0]           walk_handle,
 
+  // valid flags, from which the search picks its next entry
+  output logic [1:0][255:0]     valid_flags,
+
   // M4: flags read in M3
   output logic [1:0]            lookup_valid,
   output logic [1:0]            lookup_lap,
@@ -425,6 +428,8 @@ module rme_unexpected_store (
       assign valid_q[u][i] = entry_valid;
       assign lap_q[u][i] = entry_lap;
     end
+
+    assign valid_flags[u] = valid_q[u];
 
     // Read the flags in M3 through the update written at the same edge. The match pipeline
     // patches them at M4 with the update of the operation then in M5.
