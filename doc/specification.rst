@@ -492,13 +492,18 @@ Uncorrectable descriptor
 
 If the UD word read for a committed match is uncorrectable in M6, the block sends a REJECT for that RTS with the
 key and RTS handle carried from its UK word and initiator 0, and arms no PG entry (the one reserved for it is
-released). This REJECT leaves the blocked counts unchanged. The UK entry was already cleared in M4. The event is
-logged in ``ECC_ERROR[m]`` of each UD half whose word is uncorrectable.
+released). This REJECT increments the blocked count of the RTS's bucket, as any REJECT of an RTS with ``retry``
+clear does, because the initiator resends the RTS with ``retry`` set and the accepted resend decrements the count.
+In the cycle after M6, M1 admits a count operation for the bucket of the key, ahead of every other operation and
+whatever the credits. Its M4 increments the count like an ordinary REJECT, so every RTS admitted after it sees the
+new count, and an increment lost at 1023 is logged in ``STATUS.blocked_overflow``. An RTS admitted before it is
+decided on the count without this increment. The UK entry was already cleared in M4. The event is logged in
+``ECC_ERROR[m]`` of each UD half whose word is uncorrectable.
 
 The receive, exact or a wildcard receive at the end of its walk, enters the six-entry repost queue at the end of
 the cycle after its M6 cycle, with its key, masks, handle, counter, posting number and old flag. Receives leave
-the queue in the order in which they entered it. The head of the queue has the first claim on M1, ahead of an RTS
-and of the end of a walk, and is admitted when all of these hold:
+the queue in the order in which they entered it. After the count operation, the head of the queue has the first
+claim on M1, ahead of an RTS and of the end of a walk, and is admitted when all of these hold:
 
 * the credits for the result queue and PG are met, as for every operation;
 * return mode is off;
@@ -520,9 +525,10 @@ leaves in M7 (cycle t + 1), and when the exact receive admitted again in cycle t
 RTS, its GET leaves seven cycles after the REJECT.
 
 From cycle t + 1 until the queue is empty, M1 admits no receive from ``u_rcv_in``. RTS lookups and the end of a
-walk go on. In return mode the hold is lifted, because every receive admitted then is returned in M4 and reads no
-UD, and the queue waits instead. ``RETURN_ACK`` ends return mode without waiting for the queue, and the queued
-receives are then admitted before the receives that the host reposts, since the hold applies again.
+walk go on from cycle t + 2, once the count operation has taken cycle t + 1. In return mode the hold is lifted,
+because every receive admitted then is returned in M4 and reads no UD, and the queue waits instead.
+``RETURN_ACK`` ends return mode without waiting for the queue, and the queued receives are then admitted before
+the receives that the host reposts, since the hold applies again.
 
 Six entries are enough. A new receive is admitted only while the queue is empty and no error waits in the cycle
 after M6. At that moment at most five receives in M2 to M6 and the new one can still fail, and no further receive

@@ -66,6 +66,7 @@ module rme_match_pipe #(
   localparam logic [1:0] KIND_RTS = 2'd0;
   localparam logic [1:0] KIND_RCV = 2'd1;
   localparam logic [1:0] KIND_WALK = 2'd2;
+  localparam logic [1:0] KIND_COUNT = 2'd3;
 
   localparam logic [1:0] TYPE_GET = 2'd0;
   localparam logic [1:0] TYPE_REJECT = 2'd1;
@@ -227,7 +228,9 @@ module rme_match_pipe #(
   logic replay_waiting;
   logic repost_hold;
   logic replay_hold_q;
+  logic m6_descriptor_error;
   logic descriptor_error_q;
+  logic [5:0] descriptor_bucket_q;
 
   logic return_active_q;
   logic [15:0] return_first_handle_q;
@@ -336,6 +339,7 @@ module rme_match_pipe #(
   logic admit_rcv;
   logic admit_replay;
   logic admit_walk;
+  logic admit_count;
   logic last_rcv_q;
   logic [63:0] m1_key;
   logic [3:0][7:0] m1_pr_index;
@@ -367,17 +371,21 @@ module rme_match_pipe #(
 
   // Hold new receives while one waits to be admitted again. In return mode every receive is
   // returned in M4 without a UD read, so the hold is lifted and the waiting ones stay queued instead.
-  assign repost_hold = (replay_waiting || descriptor_error_q) && !return_active_q;
+  assign repost_hold = replay_waiting && !return_active_q;
+
+  // Leave M1 to the count of a descriptor REJECT in the cycle after M6
+  assign admit_count = descriptor_error_q;
 
   assign rcv_wild = rcv_data[88] || rcv_data[89];
-  assign rts_request = rts_valid && !rts_blocked && uk_space_ok;
-  assign rcv_request = rcv_valid && !search_active_q && !repost_hold && (rcv_wild || pr_space_ok);
+  assign rts_request = rts_valid && !rts_blocked && uk_space_ok && !descriptor_error_q;
+  assign rcv_request = rcv_valid && !search_active_q && !repost_hold && !descriptor_error_q
+                    && (rcv_wild || pr_space_ok);
   // Hold the head of the repost queue while an operation ahead of it may still start return mode,
   // because that operation may have been posted after the head. A search by a receive from the queue
   // holds it too, since the receives queued behind that one were posted after it.
   assign replay_request = replay_waiting && !return_active_q && !replay_hold_q && !search_replayed_q
                        && (replay_wild ? !search_active_q : pr_space_ok);
-  assign walk_request = walk_state_q == WALK_DONE;
+  assign walk_request = walk_state_q == WALK_DONE && !descriptor_error_q;
 
   // Give a reposted receive and the end of a search priority, then alternate
   always_comb begin
@@ -415,14 +423,15 @@ module rme_match_pipe #(
     end
   end
 
-  // Register the receives and walk ends that will be in M2 to M4. This keeps the stage decode out
-  // of the repost queue paths, which are the closest to the cycle.
+  // Register the receives and walk ends that will be in M2 to M4, and the count of a descriptor
+  // REJECT that takes M1. This keeps the stage decode out of the repost queue paths, which are the
+  // closest to the cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_hold_q <= 1'b0;
     end
     else begin
-      replay_hold_q <= admit_replay || admit_walk || admit_rcv
+      replay_hold_q <= admit_replay || admit_walk || admit_rcv || m6_descriptor_error
                     || (m2_q.valid && (m2_q.kind == KIND_RCV || m2_q.kind == KIND_WALK))
                     || (m3_q.valid && (m3_q.kind == KIND_RCV || m3_q.kind == KIND_WALK));
     end
@@ -462,7 +471,7 @@ module rme_match_pipe #(
   // source is cheapest.
   always_comb begin
     m1_op = '0;
-    m1_op.valid = admit_replay || admit_walk || admit_rts || admit_rcv;
+    m1_op.valid = admit_replay || admit_walk || admit_rts || admit_rcv || admit_count;
     m1_op.initiator = rts_data[99:80];
     m1_op.length = rts_data[195:164];
     m1_op.user = rts_data[224:196];
@@ -515,6 +524,10 @@ module rme_match_pipe #(
       m1_op.any_source = rcv_data[88];
       m1_op.any_tag = rcv_data[89];
     end
+    if (admit_count) begin
+      m1_op.kind = KIND_COUNT;
+      m1_op.retry = 1'b0;
+    end
   end
 
   // Hash the key
@@ -542,7 +555,7 @@ module rme_match_pipe #(
     m2_q <= m1_op;
     m2_q.pr_index <= m1_pr_index;
     m2_q.uk_index <= admit_walk ? {best_index_q, best_index_q} : m1_uk_index;
-    m2_q.bucket <= m1_bucket;
+    m2_q.bucket <= admit_count ? descriptor_bucket_q : m1_bucket;
     m3_q <= m2_q;
     m4_q <= m3_q;
 
@@ -578,6 +591,7 @@ module rme_match_pipe #(
   logic m4_rts;
   logic m4_rcv;
   logic m4_walk;
+  logic m4_count;
   logic [9:0] blocked_count;
   logic blocked;
   logic [3:0] pr_hit;
@@ -611,6 +625,7 @@ module rme_match_pipe #(
   assign m4_rts = m4_q.valid && m4_q.kind == KIND_RTS;
   assign m4_rcv = m4_q.valid && m4_q.kind == KIND_RCV;
   assign m4_walk = m4_q.valid && m4_q.kind == KIND_WALK;
+  assign m4_count = m4_q.valid && m4_q.kind == KIND_COUNT;
 
   // Read the blocked count of the bucket in M3, through the count written in M5 at the same
   // edge, and patch it at M4 with the count of the operation now in M5
@@ -871,6 +886,11 @@ module rme_match_pipe #(
       end
     end
 
+    // Count of a descriptor REJECT, which the resend of its RTS takes back
+    else if (m4_count) begin
+      blocked_increment = 1'b1;
+    end
+
     m4_out.pr_insert = pr_insert;
     m4_out.pr_bank = pr_insert_bank;
     m4_out.pr_clear = pr_clear;
@@ -944,8 +964,6 @@ module rme_match_pipe #(
 
   // M6: build the result. An uncorrectable descriptor rejects the RTS and reposts the receive.
 
-  logic m6_descriptor_error;
-
   assign m6_descriptor_error = m6_q.valid && m6_q.ud_read && ud_uncorrectable;
 
   always_comb begin
@@ -972,8 +990,19 @@ module rme_match_pipe #(
   end
 
   // Capture each receive while its descriptor is decoded, and queue it a cycle later if the
-  // word was uncorrectable, which keeps the decode out of the queue control
+  // word was uncorrectable, which keeps the decode out of the queue control. The bucket of the
+  // RTS's key goes to the count operation of its REJECT.
   repost_t repost_stage_q;
+  logic [3:0][7:0] reject_pr_index;
+  logic [1:0][7:0] reject_uk_index;
+  logic [5:0] reject_bucket;
+
+  rme_hash u_reject_hash (
+    .key     (m6_q.address),
+    .pr_index(reject_pr_index),
+    .uk_index(reject_uk_index),
+    .bucket  (reject_bucket)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -993,6 +1022,7 @@ module rme_match_pipe #(
       repost_stage_q.any_tag <= m6_q.any_tag;
       repost_stage_q.seq <= m6_q.seq;
       repost_stage_q.lap <= m6_q.lap;
+      descriptor_bucket_q <= reject_bucket;
     end
   end
 
