@@ -647,9 +647,12 @@ Register accesses
 The AXI4-Lite slave runs on ``cfg_clk`` and passes each access to the core. Writes take effect in the core
 before the write response, and reads return the value at a point between the read address and the read data.
 A counter access takes the slot of one completion. A write to ``SESSION`` takes effect at some point between its acceptance and its
-response, so gets that leave in that interval may carry either session. Completions of gets that carry the
-earlier session are then dropped. ``COUNTER_COUNT`` and ``COUNTER_CONFIG`` writes change only the bytes whose
-strobe is set, in one step against the completions.
+response, so gets that leave in that interval may carry either session. A write that changes the number frees
+every pending-get entry whose get has already left with the earlier session, and the entry can be armed again
+at once. Completions of gets that carry the earlier session are dropped and logged in ``CPL_ERROR`` as
+kind 0. A get that has not left when the number changes, a reissued one included, carries the new session and
+keeps its entry. ``COUNTER_COUNT`` and ``COUNTER_CONFIG`` writes change only the bytes whose strobe is set, in
+one step against the completions.
 
 Memory BIST
 -----------

@@ -283,8 +283,8 @@ Flop state
    * - Occupancy counts (live UK entries of a context bucket)
      - 64 x 10
      - ``u_unexp``
-   * - PG valid, generation 2, re-issue flag, counter number 8
-     - 256 x 12
+   * - PG valid, generation 2, re-issue flag, sent flag, counter number 8
+     - 256 x 13
      - ``u_get``
    * - Trigger descriptors
      - 16 x 32
@@ -579,6 +579,15 @@ C1 acts on each completion as the table in *Waitara-RME interface* states. Only 
 and ``last`` set goes on to C2 as an increment, after freeing its entry. A first error sets the re-issue flag,
 advances the generation and queues a re-issue in the four-entry re-issue queue. A completion that would need a
 re-issue while that queue is full waits in C1.
+
+Each PG entry also has a sent flag, set when ``u_get_out`` takes the entry's GET or re-issue and cleared when a
+GET is armed on the entry or a re-issue is queued for it. The header takes its session in that cycle. In the
+first core cycle in which ``SESSION`` holds a new number, every valid entry with the sent flag set is freed,
+because its get carries the earlier number and C1 drops the completions. An entry whose GET waits in the result
+queue, or whose re-issue is pending, stays valid, since its header will carry the new number. The free count is
+reloaded in that cycle as 256 less the GETs in the result queue, the pending re-issues and the GET being armed,
+and a completion that C1 frees in that cycle is left out of it. A completion of the earlier session that comes
+after its entry has been armed again fails the session check and frees nothing.
 
 CT is read in C2 and written at the end of C5, and the register file returns the old word for a read of an address
 written at the same edge. An operation in C4 therefore takes the value of its counter from the newest of three
@@ -1174,7 +1183,7 @@ leaves the count far above 52,000. With 4 entries the synthesis of run 008 gave 
 flops and 1,983 clock gates, and the planned size is corrected to about 99,000 cells, within the locked
 ceiling of 104,000.
 
-The PG flops are 256 x 12 = 3,072 flops, and their 256-way read multiplexer for the C1 lookup adds about 3,000
+The PG flops are 256 x 13 = 3,328 flops, and their 256-way read multiplexer for the C1 lookup adds about 3,000
 cells. The estimate is above the 52,000 of the requirements. ``WILDCARD_ENTRIES`` (4 to 16, about 625 cells an
 entry) is set after the first synthesis to come nearest 52,000. If the count is still off, the planned size is
 corrected, and the design is neither padded nor cut. Hold buffers and clock buffers come on top in layout. The

@@ -81,9 +81,18 @@ module rme_get_arm (
   logic [255:0] valid_q;
   logic [255:0][1:0] generation_q;
   logic [255:0] reissued_q;
+  logic [255:0] sent_q;
   logic [255:0][7:0] counter_q;
   logic [8:0] pg_free_q;
   logic free_late_q;
+
+  // Session change
+  logic [7:0] session_q;
+  logic session_changed;
+  logic [4:0] queued_gets_q;
+  logic [3:0] reissues_pending;
+  logic get_sent;
+  logic [255:0] sent_onehot;
 
   // Free-index candidate
   logic [7:0] cand_q;
@@ -210,6 +219,19 @@ module rme_get_arm (
   assign free_onehot = decode(free_valid, free_index) | decode(drop_free, drop_index_q);
   assign reissue_onehot = decode(reissue_valid, reissue_index);
 
+  // Mark an entry sent when u_get_out takes its GET or re-issue, which fixes the session in the header
+  assign get_sent = get_valid && get_ready && get_data[1:0] == TYPE_GET;
+  assign sent_onehot = decode(get_sent, get_data[9:2]);
+
+  // Find the first cycle of a new session number. Every entry marked sent by then has sent its GET with the
+  // earlier number, whose completions C1 drops, so it is freed. An entry whose GET or re-issue is still queued
+  // stays armed, because the header it sends will carry the new number.
+  always_ff @(posedge clk) begin
+    session_q <= session;
+  end
+
+  assign session_changed = session != session_q;
+
   // The candidate is replaced only once it is taken, so an index freed in cycle t is armed in t+2 at the
   // earliest. The credits seen by the match pipeline guarantee a candidate whenever a GET arrives.
   always_ff @(posedge clk) begin
@@ -231,7 +253,7 @@ module rme_get_arm (
       reissued_q <= '0;
     end
     else begin
-      valid_q <= arm_onehot | (valid_q & ~free_onehot);
+      valid_q <= arm_onehot | (valid_q & ~free_onehot & ~({256{session_changed}} & sent_q));
       reissued_q <= reissue_onehot | (reissued_q & ~arm_onehot);
       for (int i = 0; i < 256; i++) begin
         if (arm_onehot[i] || reissue_onehot[i]) begin
@@ -239,6 +261,11 @@ module rme_get_arm (
         end
       end
     end
+  end
+
+  // Clear the sent flag when a GET or a re-issue is queued for the entry
+  always_ff @(posedge clk) begin
+    sent_q <= sent_onehot | (sent_q & ~arm_onehot & ~reissue_onehot);
   end
 
   // Load counter numbers through one clock gate an entry
@@ -268,13 +295,31 @@ module rme_get_arm (
       free_late_q <= 1'b0;
     end
     else begin
-      free_late_q <= free_valid;
+      free_late_q <= free_valid && !session_changed;
     end
   end
 
+  // Count the GETs in the result queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_gets_q <= 5'd0;
+    end
+    else begin
+      queued_gets_q <= queued_gets_q + {4'd0, arm} - {4'd0, pop && head_is_get};
+    end
+  end
+
+  assign reissues_pending = {1'b0, ri_count_q} + {3'd0, read_valid_q} + {3'd0, out_valid_q};
+
+  // Reload the count when a new session frees the sent entries. Only the queued GETs, the pending re-issues
+  // and this cycle's arm then stay armed. A completion that C1 frees in this cycle carries the new number
+  // before any GET has, so its free is left out, which can only keep the count low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pg_free_q <= 9'd256;
+    end
+    else if (session_changed) begin
+      pg_free_q <= 9'd256 - {4'd0, queued_gets_q} - {5'd0, reissues_pending} - {8'd0, arm};
     end
     else begin
       pg_free_q <= pg_free_q - {8'd0, arm} + {8'd0, free_late_q} + {8'd0, drop_free};

@@ -309,6 +309,33 @@ module get_counter_smoke_tb;
     end
   endtask
 
+  // Drive GET results from the current cycle on, as credits allow, without waiting for the beats
+  task automatic drive_gets(input int number, input int counter);
+    int sent;
+
+    sent = 0;
+    while (sent < number) begin
+      if (pg_free > 9'd2 && res_space > 5'd2) begin
+        serial++;
+        res_valid = 1'b1;
+        res_type = 2'd0;
+        res_rts_handle = 16'(serial);
+        res_rcv_handle = 16'(serial * 7);
+        res_initiator = 20'(serial * 13);
+        res_address = {32'(serial), 32'hA000_0000 + 32'(serial)};
+        res_length = 32'(serial * 64);
+        res_user = 29'(serial * 3);
+        res_counter = 8'(counter);
+        sent++;
+      end
+      else begin
+        res_valid = 1'b0;
+      end
+      @(negedge clk);
+    end
+    res_valid = 1'b0;
+  endtask
+
   // Send REJECT and ACCEPT results
   task automatic send_answer(input logic [1:0] kind);
     @(negedge clk);
@@ -352,6 +379,19 @@ module get_counter_smoke_tb;
     beat[19:18] = 2'(status);
     beat[20] = last;
     return beat;
+  endfunction
+
+  // Answer a captured GET beat with the index, generation and session that it carried
+  function automatic logic [63:0] answer(input logic [255:0] beat, input int status, input bit last);
+    logic [63:0] word;
+
+    word = '0;
+    word[7:0] = beat[9:2];
+    word[9:8] = beat[11:10];
+    word[17:10] = beat[19:12];
+    word[19:18] = 2'(status);
+    word[20] = last;
+    return word;
   endfunction
 
   // Send completions back to back; an all-ones word is an idle slot. Report whether every beat went at
@@ -487,6 +527,7 @@ module get_counter_smoke_tb;
   localparam int COUNTER_A = 9;
   localparam int COUNTER_B = 5;
   localparam int COUNTER_C = 200;
+  localparam int COUNTER_D = 77;
 
   initial begin
     int start_cycle;
@@ -870,6 +911,154 @@ module get_counter_smoke_tb;
       end
       if (pg_corrected != events_before + 1) begin
         fail("no PG corrected event");
+      end
+    end
+
+    // A new session frees every entry whose GET left with the earlier one, and keeps the others
+    $display("session change with gets pending");
+    begin
+      logic [7:0] old_session;
+      logic [255:0] first[$];
+      logic [255:0] last_beat[int];
+      logic [255:0] earlier[$];
+      get_t armed[$];
+      int base;
+      int counted;
+      int dropped;
+      int fresh;
+
+      base = expected_count[COUNTER_D];
+      old_session = session;
+      get_beats.delete();
+      error_kinds.delete();
+
+      // Send 40 GETs with the earlier session
+      @(negedge clk);
+      drive_gets(40, COUNTER_D);
+      wait_cycles(30);
+      if (get_beats.size() != 40) begin
+        fail($sformatf("%0d of 40 GETs left", get_beats.size()));
+      end
+      first = get_beats;
+      get_beats.delete();
+
+      // Hold two re-issues and six GETs behind a low get_ready
+      get_ready = 1'b0;
+      beats = '{answer(first[0], 1, 1'b0), answer(first[1], 1, 1'b0)};
+      send_completions(beats, stalled);
+      drive_gets(6, COUNTER_D);
+      wait_cycles(6);
+
+      // Complete the other 38 across the change, which comes after two beats have left and with a GET arriving
+      beats.delete();
+      for (int n = 2; n < 40; n++) begin
+        beats.push_back(answer(first[n], 0, 1'b1));
+      end
+      fork
+        send_completions(beats, stalled);
+        begin
+          wait_cycles(14);
+          get_ready = 1'b1;
+          wait_cycles(2);
+          session = old_session + 8'h11;
+          drive_gets(12, COUNTER_D);
+        end
+      join
+      wait_cycles(30);
+
+      // Expect armed exactly the entries whose last GET carried the new session
+      foreach (first[n]) begin
+        last_beat[int'(first[n][9:2])] = first[n];
+      end
+      foreach (get_beats[n]) begin
+        last_beat[int'(get_beats[n][9:2])] = get_beats[n];
+      end
+      fresh = 0;
+      for (int i = 0; i < 256; i++) begin
+        bit expect_armed;
+
+        expect_armed = last_beat.exists(i) && last_beat[i][19:12] == session;
+        if (u_get.valid_q[i] != expect_armed) begin
+          fail($sformatf("entry %0d armed %0d after the session change, expected %0d", i, u_get.valid_q[i], expect_armed));
+        end
+        fresh += int'(expect_armed);
+      end
+      if (int'(pg_free) != 256 - $countones(u_get.valid_q)) begin
+        fail($sformatf("pg_free %0d with %0d entries armed", pg_free, $countones(u_get.valid_q)));
+      end
+      if (get_beats.size() != 20 || fresh != 18) begin
+        fail($sformatf("%0d beats after the hold, %0d entries armed with the new session", get_beats.size(), fresh));
+      end
+
+      // Completions with the earlier session count before the change and are dropped as kind 0 after it
+      dropped = error_kinds.size();
+      foreach (error_kinds[n]) begin
+        if (error_kinds[n] != 0) begin
+          fail($sformatf("completion dropped as kind %0d", error_kinds[n]));
+        end
+      end
+      if (dropped == 0 || dropped == 38) begin
+        fail($sformatf("%0d of 38 completions dropped, expected some on either side of the change", dropped));
+      end
+      counted = 38 - dropped;
+      error_kinds.delete();
+      error_indices.delete();
+
+      // Answer an earlier GET again on each index armed anew, which must not free the new entry
+      foreach (first[n]) begin
+        if (last_beat[int'(first[n][9:2])][19:12] == session) begin
+          earlier.push_back(first[n]);
+        end
+      end
+      if (earlier.size() == 0) begin
+        fail("no index armed again with the new session");
+      end
+      beats.delete();
+      kinds.delete();
+      foreach (earlier[n]) begin
+        beats.push_back(answer(earlier[n], 0, 1'b1));
+        kinds.push_back(0);
+      end
+      send_completions(beats, stalled);
+      expect_errors(kinds, "earlier session on a new entry");
+      foreach (earlier[n]) begin
+        if (!u_get.valid_q[earlier[n][9:2]]) begin
+          fail($sformatf("a completion of the earlier session freed entry %0d", earlier[n][9:2]));
+        end
+      end
+
+      // Complete the GETs of the new session
+      beats.delete();
+      foreach (last_beat[i]) begin
+        if (last_beat[i][19:12] == session) begin
+          beats.push_back(answer(last_beat[i], 0, 1'b1));
+          counted++;
+        end
+      end
+      send_completions(beats, stalled);
+      expected_count[COUNTER_D] = base + counted;
+      check_count(COUNTER_D, expected_count[COUNTER_D], "session change");
+      kinds.delete();
+      expect_errors(kinds, "new session");
+      if (pg_free != 9'd256) begin
+        fail($sformatf("%0d entries free after every completion", pg_free));
+      end
+
+      // Arm and answer 250 gets, which needs the freed entries
+      else begin
+        armed.delete();
+        get_beats.delete();
+        arm_gets(250, COUNTER_D, armed);
+        beats.delete();
+        foreach (armed[n]) begin
+          beats.push_back(completion(armed[n], 0, 1'b1));
+        end
+        send_completions(beats, stalled);
+        expected_count[COUNTER_D] += 250;
+        check_count(COUNTER_D, expected_count[COUNTER_D], "after the session change");
+        if (pg_free != 9'd256) begin
+          fail($sformatf("%0d entries free after 250 answered gets", pg_free));
+        end
       end
     end
 
