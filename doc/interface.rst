@@ -449,8 +449,8 @@ Pending gets and completions
 
 A GET arms a free pending-get entry (any free one), advances its 2-bit generation, and records the receive's
 counter number. The index, generation and session go out with the GET, and each completion must carry them
-back. With all 256 entries armed, no further operation is admitted until a completion frees one,
-including an RTS that would be answered with ACCEPT or REJECT.
+back. With all 256 entries armed, no further operation is admitted until a completion or a ``SESSION`` write
+frees one (*Register accesses*), including an RTS that would be answered with ACCEPT or REJECT.
 
 .. list-table::
    :header-rows: 1

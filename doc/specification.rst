@@ -481,8 +481,7 @@ with the counts of the new walk.
 During the walk only the receive stream waits, and RTS lookups go on. M1 compares each entering RTS with W's
 value and masks while W is in M2 to M4 or walking, and holds an RTS that W matches until W's decision, or until
 the walk ends if W walks. Only receives remove UK entries, and new receives are held. An exact receive admitted
-again from the repost queue can still take an entry during the walk. If the walk has found a match, W then does not
-take it at the end of the walk but walks again from the start, which lengthens the search.
+again from the repost queue can still take an entry during the walk, and W then starts over as described above.
 
 When the walk ends, W enters M1 once more as a directed operation with the chosen bank and index, which M4 takes
 without a search. W keeps its posting number. With no match W goes to the CAM, or returns.
