@@ -342,7 +342,9 @@ and ``SEQ_LOAD`` load either counter, so that a simulation can reach a wrap.
 Match pipeline
 --------------
 
-One operation enters a cycle: an RTS lookup or a receive post, round robin when both wait. Each operation is
+One operation enters a cycle: an RTS lookup or a receive post, round robin when both wait. The count of a
+descriptor REJECT, a receive admitted again from the repost queue and the directed end of a walk go ahead of both
+(*Uncorrectable descriptor*, *Wildcard receive*). Each operation is
 decided in M4, one a cycle in admission order, and its effect on the valid and old arrays, the CAM, the blocked
 counts, the occupancy counts and the write queues is registered at the end of that cycle. The next
 operation's M4 therefore sees the table exactly as the one-at-a-time rule of the interface requires.
@@ -638,8 +640,13 @@ The list is complete, and it is the one that the pipeline model is built from.
      - holds the receive stream
    * - stall
      - M1
-     - return mode, or the head's credits, PR queue room or search rule not met
+     - return mode, a receive or the end of a walk in M2 to M4, or the head's credits, PR queue room or search
+       rule not met
      - holds the repost queue
+   * - stall
+     - M1
+     - count of a descriptor REJECT, in the cycle after M6
+     - holds both streams, the repost queue and the end of a walk for that cycle
    * - stall
      - C1
      - trigger queue (8) could overflow, or re-issue queue (4) full for an error completion
