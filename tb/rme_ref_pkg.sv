@@ -146,6 +146,7 @@ package rme_ref_pkg;
     bit         reissued;
     bit         bad;
     logic [7:0] counter;
+    logic [7:0] session;
     get_t       image;
   } pg_entry_t;
 
@@ -170,6 +171,8 @@ package rme_ref_pkg;
     logic [15:0]      return_handle;
     int               return_count;
     logic [7:0]       session;
+    logic [7:0]       session_prior;
+    bit               session_open;
     pg_entry_t        pg [PG_ENTRIES];
     counter_t         ctr [COUNTERS];
     logic [31:0]      trigger_desc [16];
@@ -221,6 +224,8 @@ package rme_ref_pkg;
       return_handle = '0;
       return_count = 0;
       session = '0;
+      session_prior = '0;
+      session_open = 0;
       expected.delete();
       expected_trg.delete();
       accept_seen.delete();
@@ -492,9 +497,12 @@ package rme_ref_pkg;
         taken = uk[best_bank][best_slot];
         uk[best_bank][best_slot].valid = 0;
         touch_ud(best_bank);
+        // Count the late REJECT in the bucket like any other reject, because its resend is accepted
+        // with retry set and decrements the count
         if (taken.bad_desc) begin
           expect_answer(TYPE_REJECT, taken.rts, now, 1);
           irq_events[0]++;
+          bump_rej(bucket_of(taken.rts.key));
           rcv_take(rcv, number, mark_old, now);
           return;
         end
@@ -527,6 +535,20 @@ package rme_ref_pkg;
       return_handle = rcv.handle;
       return_count = 1;
       irq_events[2]++;
+    endfunction
+
+    // Accept either session on a GET between the acceptance and the response of a SESSION write,
+    // since the write takes effect somewhere in that interval. Once it has, free every entry whose
+    // GET carried the earlier session.
+    function void session_write(logic [7:0] number);
+      session_prior = session;
+      session = number;
+      session_open = 1;
+    endfunction
+
+    function void session_settle();
+      session_open = 0;
+      foreach (pg[i]) if (pg[i].armed && pg[i].session != session) pg[i].armed = 0;
     endfunction
 
     function void return_ack();
@@ -584,7 +606,7 @@ package rme_ref_pkg;
         want.index = beat.index;
         want.generation = beat.generation;
       end
-      want.session = session;
+      want.session = session_open && beat.session == session_prior ? session_prior : session;
       if (beat != want) begin
         text = $sformatf("get beat fields differ: seen %h, expected %h", beat, want);
         expected.delete(pick);
@@ -623,6 +645,7 @@ package rme_ref_pkg;
         pg[i].generation = beat.generation;
         pg[i].reissued = 0;
         pg[i].counter = expected[pick].counter;
+        pg[i].session = beat.session;
         pg[i].image = beat;
         pg[i].bad = inject[10] == 2 || inject[11] == 2;
         inject[10] = 0;
@@ -635,6 +658,7 @@ package rme_ref_pkg;
           expected.delete(pick);
           return $sformatf("reissued GET index %0d generation %0d, expected %0d", beat.index, beat.generation, pg[beat.index].generation);
         end
+        pg[beat.index].session = beat.session;
       end
       expected.delete(pick);
       return "";

@@ -746,7 +746,7 @@ module waitara_rme_tb;
     logic [31:0] value;
     int c = counter_select_shadow;
     if (a == ADDR_SESSION && strb[0]) begin
-      model.session = data[7:0];
+      model.session_write(data[7:0]);
       streams_closed = 0;
       session_written = 1;
     end
@@ -1111,6 +1111,7 @@ module waitara_rme_tb;
   task automatic open_session();
     session_number = session_number + 8'h13;
     reg_write(ADDR_SESSION, {24'h0, session_number});
+    model.session_settle();
     reg_check(ADDR_SESSION, 32'h8000_00ff, {1'b1, 23'h0, session_number}, "session");
   endtask
 
@@ -1605,6 +1606,7 @@ module waitara_rme_tb;
     queue_visibility();
     fill_tables();
     occupancy_buckets();
+    search_hold();
 
     note("blocked count saturates at 1023");
     key = exact_key();
@@ -1885,6 +1887,70 @@ module waitara_rme_tb;
     drain_completions();
     cpl_segments = 0;
     auto_cpl = 0;
+  endtask
+
+  // A wildcard receive that matches no stored RTS holds the receive stream while it searches. The
+  // search reads the live entries, so the hold grows with the number stored, plus a fixed margin.
+  localparam int SEARCH_MARGIN = 40;
+
+  task automatic search_hold();
+    logic [11:0] context_id = wild_context();
+    int sizes [3] = '{1, 16, 193};
+    int held [3];
+    bit taken [2][256];
+    rts_t stored [$];
+    rcv_t wild [3];
+    rcv_t exact [$];
+    bit over = 0;
+
+    note("receive stream held by a wildcard search with 1, 16 and 193 RTS stored");
+    if (model.uk_used() != 0 || model.cam_used() != 0) fail("search hold: tables not empty");
+    foreach (taken[u, i]) taken[u][i] = 0;
+    foreach (sizes[n]) begin
+      rcv_t e [4];
+
+      // Store up to the next size, the first RTS in the wildcard's context and the rest elsewhere
+      while (stored.size() < sizes[n]) begin
+        logic [63:0] key = stored.size() == 0 ? {context_id, 20'($urandom), 32'($urandom)} : exact_key();
+        int i0 = uk_index(key, 0);
+        int i1 = uk_index(key, 1);
+        if (!taken[0][i0]) taken[0][i0] = 1;
+        else if (!taken[1][i1]) taken[1][i1] = 1;
+        else continue;
+        stored.push_back(make_rts(key));
+        send_rts(stored[$]);
+      end
+      wait_quiet(1000, "search hold: store");
+      if (model.uk_used() != sizes[n]) fail($sformatf("search hold: model holds %0d RTS, expected %0d", model.uk_used(), sizes[n]));
+
+      // Send a wildcard that matches none of them, then four exact receives
+      wild[n] = make_rcv({context_id, 20'($urandom), ~stored[0].key[31:0] ^ 32'(n)}, 110, 1, 0);
+      send_rcv(wild[n]);
+      foreach (e[k]) begin
+        e[k] = make_rcv(exact_key(), 110);
+        exact.push_back(e[k]);
+        send_rcv(e[k]);
+      end
+      wait_quiet(2000, "search hold: search");
+      held[n] = rcv_fire_cycle[e[3].handle] - rcv_fire_cycle[wild[n].handle];
+      note($sformatf("search hold: %0d stored RTS, fourth exact receive taken %0d cycles after the wildcard, bound %0d",
+                     sizes[n], held[n], sizes[n] + SEARCH_MARGIN));
+      if (held[n] > sizes[n] + SEARCH_MARGIN) over = 1;
+    end
+    if (over)
+      fail($sformatf("search hold: receive stream held %0d, %0d and %0d cycles with %0d, %0d and %0d RTS stored, bound N + %0d",
+                     held[0], held[1], held[2], sizes[0], sizes[1], sizes[2], SEARCH_MARGIN));
+
+    // Take the wildcards, the exact receives and the stored RTS
+    auto_cpl = 1;
+    cpl_segments = 1;
+    foreach (wild[n]) send_rts(make_rts({context_id, 20'($urandom), wild[n].key[31:0]}));
+    foreach (exact[k]) send_rts(make_rts(exact[k].key));
+    foreach (stored[k]) send_rcv(make_rcv(stored[k].key, 110));
+    drain_completions();
+    cpl_segments = 0;
+    auto_cpl = 0;
+    if (model.uk_used() != 0 || model.cam_used() != 0) fail("search hold: entries left");
   endtask
 
   // Model counterexamples
@@ -2509,6 +2575,108 @@ module waitara_rme_tb;
     wait_quiet(1000, "trigger backpressure");
     trg_ready_pct = 100;
     counter_check(72, "after trigger backpressure");
+    session_change();
+  endtask
+
+  // Post receives of new keys, each at a free posted-receive way, and return an RTS for each
+  task automatic post_for_pairs(int count, logic [7:0] counter, output rts_t pairs [$]);
+    bit used [4][256];
+    foreach (used[b, i]) used[b][i] = model.pr[b][i].valid;
+    pairs.delete();
+    while (pairs.size() < count) begin
+      logic [63:0] key = exact_key();
+      int way = -1;
+      for (int b = 3; b >= 0; b--) if (!used[b][pr_index(key, b)]) way = b;
+      if (way < 0) continue;
+      used[way][pr_index(key, way)] = 1;
+      send_rcv(make_rcv(key, counter));
+      pairs.push_back(make_rts(key));
+    end
+    wait_quiet(2000, "post receives for pairs");
+  endtask
+
+  // A SESSION write while gets are pending. The completions of the gets that carry the earlier
+  // session are dropped, and their entries must not stay armed, so that 256 new matches still arm
+  // 256 entries.
+  localparam int SESSION_STALL_LIMIT = 1000;
+
+  task automatic session_change();
+    rts_t early [$];
+    rts_t late [$];
+    rts_t fresh [$];
+    bit fresh_handle [logic [15:0]];
+    int earlier = 0;
+    int got = 0;
+    int scanned;
+    int resp;
+    int dropped = model.cpl_error_count;
+    longint progress;
+    logic [7:0] prior = model.session;
+
+    note("SESSION written with gets pending, then every entry armed again");
+    if (model.pg_armed() != 0) fail("session change: gets still armed");
+    counter_write(57, 0, 0, 0, 0);
+    counter_write(58, 0, 0, 0, 0);
+
+    // Arm 40 gets in the current session and 20 more while the new one is written
+    post_for_pairs(40, 57, early);
+    foreach (early[k]) send_rts(early[k]);
+    wait_quiet(1000, "session change: 40 gets");
+    post_for_pairs(20, 57, late);
+    foreach (late[k]) send_rts(late[k]);
+    while (!rts_fire_cycle.exists(late[0].handle)) @(posedge core_clk);
+    session_number = session_number + 8'h13;
+    axi_write(ADDR_SESSION, {24'h0, session_number}, 4'hf, resp);
+    if (resp != 0) fail($sformatf("session change: SESSION write answered %0d", resp));
+    model.session_settle();
+    wait_quiet(1000, "session change: 20 gets across the write");
+    reg_check(ADDR_SESSION, 32'h8000_00ff, {1'b1, 23'h0, session_number}, "session change: new session");
+
+    // Complete every get with what it carried
+    foreach (late[k]) early.push_back(late[k]);
+    foreach (early[k]) begin
+      get_t g;
+      int at = find_get(early[k].handle);
+      if (at < 0) fail($sformatf("session change: no GET for RTS %h", early[k].handle));
+      g = get_log[at].beat;
+      if (g.session != prior && g.session != session_number) fail($sformatf("session change: GET carries session %h", g.session));
+      if (g.session == prior) earlier++;
+      send_cpl(make_cpl(g.index, g.generation, g.session, 0, 1));
+    end
+    wait_quiet(1000, "session change: completions");
+    note($sformatf("session change: %0d gets carried session %h and %0d session %h", earlier, prior, 60 - earlier, session_number));
+    if (model.cpl_error_count - dropped != earlier) fail("session change: model dropped another number of completions");
+    reg_check(ADDR_CPL_ERROR_COUNT, 32'hffff_ffff, model.cpl_error_count, "session change: completions of the earlier session dropped");
+    reg_check(ADDR_CPL_ERROR, 32'h800f_ffff, model.cpl_error, "session change: last dropped completion");
+    counter_check(57, "session change: gets of the new session counted");
+
+    // Arm 256 more, and complete them only once every GET has come
+    post_for_pairs(256, 58, fresh);
+    foreach (fresh[k]) begin
+      fresh_handle[fresh[k].handle] = 1;
+      send_rts(fresh[k]);
+    end
+    scanned = get_log.size();
+    progress = cycle;
+    while (got < 256) begin
+      @(posedge core_clk);
+      for (; scanned < get_log.size(); scanned++)
+        if (get_log[scanned].beat.kind == TYPE_GET && fresh_handle.exists(get_log[scanned].beat.rts_handle)) begin
+          got++;
+          progress = cycle;
+        end
+      if (cycle - progress > SESSION_STALL_LIMIT)
+        fail($sformatf("session change: %0d of 256 new matches got a GET, then none for %0d cycles, after %0d completions of session %h were dropped",
+                       got, SESSION_STALL_LIMIT, earlier, prior));
+    end
+    wait_quiet(1000, "session change: 256 gets");
+    if (model.pg_armed() != 256) fail($sformatf("session change: model holds %0d armed entries", model.pg_armed()));
+    foreach (fresh[k]) begin
+      int at = find_get(fresh[k].handle);
+      send_cpl(make_cpl(get_log[at].beat.index, get_log[at].beat.generation, model.session, 0, 1));
+    end
+    wait_quiet(2000, "session change: 256 completions");
+    counter_check(58, "session change: 256 gets counted");
   endtask
 
   // Registers over AXI4-Lite
@@ -2771,6 +2939,13 @@ module waitara_rme_tb;
     reg_write(ADDR_ECC_ERROR + 16'(4 * 6), 32'h0);
     check_irq(6'h01, "repost: uncorrectable descriptor");
     reg_write(ADDR_IRQ_STATUS, 32'h1);
+
+    // Resend the rejected RTS and take it
+    x.retry = 1;
+    send_rts(x);
+    wait_quiet(400, "repost: resend stored");
+    send_rcv(make_rcv(key, 85));
+    wait_quiet(400, "repost: resend taken");
     complete_all("repost: completions");
   endtask
 
@@ -2910,12 +3085,13 @@ module waitara_rme_tb;
     ecc_check_error(6, uk_index(key, 0), "two reposts: UD0");
     ecc_check_error(8, uk_index(key, 1), "two reposts: UD1");
 
-    // Both receives are posted, oldest number first
+    // Resend X0 and X1, which take the posted receives, oldest number first
     foreach (a[k]) begin
-      a[k] = make_rts(key);
+      a[k] = x[k];
+      a[k].retry = 1;
       send_rts(a[k]);
+      wait_quiet(400, "two reposts: resends take the reposted receives");
     end
-    wait_quiet(400, "two reposts: RTS take the reposted receives");
     foreach (a[k]) expect_pair(a[k], r[k], $sformatf("two reposts: receive %0d", k));
     ecc_clear(6);
     ecc_clear(8);
@@ -2959,13 +3135,206 @@ module waitara_rme_tb;
     if (find_beat(TYPE_ACCEPT, y.handle) < 0) fail("walk drain: RTS ahead of the walk not stored");
     expect_pair(v, w, "walk drain: wildcard takes the RTS inserted just before it");
 
-    // Clean up
+    // Clean up, resending X0 to X2 to take R0 to R2
     send_rcv(make_rcv(y.key, 86));
-    foreach (keys[k]) send_rts(make_rts(keys[k]));
+    foreach (x[k]) begin
+      x[k].retry = 1;
+      send_rts(x[k]);
+    end
     wait_quiet(400, "walk drain: cleanup");
     ecc_clear(6);
     reg_write(ADDR_IRQ_STATUS, 32'h1);
     complete_all("walk drain: completions");
+  endtask
+
+  // A receive admitted again after an uncorrectable descriptor, while a receive admitted before it
+  // starts return mode. It must wait until RETURN_ACK and stay out of RETURN, because the driver
+  // reposts only what RETURN counts.
+  task automatic ecc_return_repost(int f1_at);
+    logic [63:0] k_key;
+    logic [63:0] f_key;
+    bit clash;
+    rts_t stored;
+    rcv_t v;
+    rcv_t f [3];
+    rcv_t fill [$];
+    int fill_count = 4 + cam_size - 1;
+    int at;
+    longint base;
+    logic [31:0] data;
+    string what = $sformatf("return behind a repost, F1 at cycle %0d", f1_at);
+
+    note(what);
+    if (model.cam_used() != 0 || model.return_mode) fail({what, ": wildcard table not empty"});
+    do begin
+      k_key = exact_key();
+      f_key = exact_key();
+      clash = model.uk[0][uk_index(k_key, 0)].valid;
+      for (int b = 0; b < 4; b++)
+        if (model.pr[b][pr_index(k_key, b)].valid || model.pr[b][pr_index(f_key, b)].valid || pr_index(k_key, b) == pr_index(f_key, b)) clash = 1;
+    end while (clash);
+
+    // Store K's RTS with two flips in its UD0 word
+    reg_write(ADDR_INJECT, 32'h8309_0506);
+    stored = make_rts(k_key);
+    send_rts(stored);
+    wait_quiet(400, {what, ": RTS of K stored"});
+    if (find_beat(TYPE_ACCEPT, stored.handle) < 0) fail({what, ": RTS of K not stored"});
+    reg_check(ADDR_INJECT, 32'h8000_0000, 32'h0, {what, ": INJECT taken by the UD0 write"});
+
+    // Fill F's ways and all wildcard entries but one
+    for (int k = 0; k < fill_count; k++) begin
+      fill.push_back(make_rcv(f_key, 89));
+      send_rcv(fill[k]);
+    end
+    wait_quiet(400, {what, ": receives of F posted"});
+    if (model.cam_used() != cam_size - 1) fail($sformatf("%s: %0d wildcard entries taken", what, model.cam_used()));
+
+    // Present V at cycle 0 and F1 to F3 from cycle f1_at
+    v = make_rcv(k_key, 89);
+    foreach (f[k]) f[k] = make_rcv(f_key, 89);
+    base = cycle + 6;
+    send_rcv(v, base);
+    foreach (f[k]) send_rcv(f[k], base + f1_at + k);
+    wait_quiet(1000, {what, ": V and F1 to F3"});
+    foreach (f[k])
+      if (rcv_fire_cycle[f[k].handle] - rcv_fire_cycle[v.handle] != f1_at + k)
+        fail($sformatf("%s: F%0d taken %0d cycles after V", what, k + 1, rcv_fire_cycle[f[k].handle] - rcv_fire_cycle[v.handle]));
+    at = find_beat(TYPE_REJECT, stored.handle);
+    if (at < 0) fail({what, ": no REJECT for the RTS of K"});
+    if (get_log[at].cycle - rcv_fire_cycle[v.handle] != 8)
+      fail($sformatf("%s: REJECT for K left %0d cycles after V, expected 8", what, get_log[at].cycle - rcv_fire_cycle[v.handle]));
+
+    // Check that F2 starts return mode and RETURN counts F2 and F3 alone
+    reg_check(ADDR_STATUS, 32'h4, 32'h4, {what, ": return mode"});
+    reg_read(ADDR_RETURN, data);
+    if (data != {16'd2, f[1].handle})
+      fail($sformatf("%s: RETURN reads %0d returned from handle %h, expected 2 from F2 (%h); V (%h) was returned with them",
+                     what, data[31:16], data[15:0], f[1].handle, v.handle));
+    check_irq(6'h05, {what, ": uncorrectable descriptor and receive returned"});
+    ecc_check_error(6, uk_index(k_key, 0), {what, ": UD0"});
+
+    // Free F's posted ways, acknowledge, and repost F2 and F3 in order
+    for (int k = 0; k < 4; k++) send_rts(make_rts(f_key));
+    wait_quiet(400, {what, ": F's posted ways taken"});
+    reg_write(ADDR_RETURN_ACK, 32'h1);
+    reg_check(ADDR_STATUS, 32'h4, 32'h0, {what, ": return mode ended"});
+    send_rcv(f[1]);
+    send_rcv(f[2]);
+    wait_quiet(400, {what, ": F2 and F3 reposted"});
+    if (model.return_mode) fail({what, ": model returned the reposts"});
+    reg_check(ADDR_STATUS, 32'h4, 32'h0, {what, ": reposts not returned"});
+    reg_check(ADDR_RETURN, 32'hffff_ffff, 32'h0, {what, ": RETURN clear after the reposts"});
+
+    // Resend K's RTS, which takes V
+    stored.retry = 1;
+    send_rts(stored);
+    wait_quiet(400, {what, ": resend of K"});
+    expect_pair(stored, v, {what, ": resend of K meets V"});
+
+    // Clean up
+    for (int k = 0; k < fill_count - 4 + 3; k++) send_rts(make_rts(f_key));
+    wait_quiet(400, {what, ": cleanup"});
+    if (model.cam_used() != 0 || model.pr_used() != 0) fail({what, ": receives left"});
+    ecc_clear(6);
+    reg_write(ADDR_IRQ_STATUS, 32'h5);
+    complete_all({what, ": completions"});
+  endtask
+
+  // A late REJECT after an uncorrectable descriptor and the accepted resend that it asks for must
+  // leave the count of an earlier reject in the same bucket, so later RTS of that key keep send order
+  task automatic ecc_reject_balance();
+    logic [63:0] k1;
+    logic [63:0] k2;
+    bit clash;
+    rts_t s [2];
+    rts_t m1;
+    rts_t m2;
+    rts_t q;
+    rcv_t r;
+    rcv_t take [2];
+    rcv_t taker;
+    string what = "late REJECT balance";
+
+    note("late REJECT after an uncorrectable descriptor in a bucket that an earlier reject blocks");
+    do begin
+      k1 = exact_key();
+      k2 = key_at_uk(0, uk_index(k1, 0) ^ 8'h40, exact_key());
+      clash = model.rej[bucket_of(k1)] != 0 || model.uk[0][uk_index(k1, 0)].valid || model.uk[1][uk_index(k1, 1)].valid
+              || model.uk[0][uk_index(k2, 0)].valid || uk_index(k2, 1) == uk_index(k1, 1) || at_bad_entry(k2);
+      for (int b = 0; b < 4; b++) if (model.pr[b][pr_index(k1, b)].valid || model.pr[b][pr_index(k2, b)].valid) clash = 1;
+    end while (clash);
+    if (bucket_of(k1) != bucket_of(k2)) fail({what, ": keys in different buckets"});
+
+    // Store s1 and s2, and reject m1
+    s[0] = make_rts(k1);
+    s[1] = make_rts(k1);
+    m1 = make_rts(k1);
+    foreach (s[k]) begin
+      send_rts(s[k]);
+      wait_quiet(400, {what, ": s stored"});
+      if (find_beat(TYPE_ACCEPT, s[k].handle) < 0) fail($sformatf("%s: s%0d not stored", what, k + 1));
+    end
+    send_rts(m1);
+    wait_quiet(400, {what, ": m1"});
+    if (find_beat(TYPE_REJECT, m1.handle) < 0) fail({what, ": m1 not rejected with both ways of k1 taken"});
+    expect_blocked(k1, 1, {what, ": m1 rejected"});
+
+    // Store q with two flips in UD0, and let a receive of k2 meet its descriptor
+    inject(6, 1);
+    q = make_rts(k2);
+    send_rts(q);
+    wait_quiet(400, {what, ": q"});
+    if (find_beat(TYPE_ACCEPT, q.handle) < 0) fail({what, ": q not stored"});
+    r = make_rcv(k2, 90);
+    send_rcv(r);
+    wait_quiet(400, {what, ": receive of k2"});
+    if (find_beat(TYPE_REJECT, q.handle) < 0) fail({what, ": no late REJECT for q"});
+    if (find_get(q.handle) >= 0) fail({what, ": GET for q with an uncorrectable descriptor"});
+
+    // Resend q, which takes the receive admitted again
+    q.retry = 1;
+    send_rts(q);
+    wait_quiet(400, {what, ": resend of q"});
+    expect_pair(q, r, {what, ": resend of q"});
+
+    // Take s1 and s2 while m1 is still unanswered
+    foreach (take[k]) begin
+      take[k] = make_rcv(k1, 90);
+      send_rcv(take[k]);
+      wait_quiet(400, {what, ": s taken"});
+      expect_pair(s[k], take[k], $sformatf("%s: s%0d", what, k + 1));
+    end
+    expect_blocked(k1, 1, {what, ": bucket still counts m1 after the resend of q"});
+
+    // Send m2 without first
+    m2 = make_rts(k1, 0, 0);
+    send_rts(m2);
+    wait_quiet(400, {what, ": m2"});
+    if (find_beat(TYPE_REJECT, m2.handle) < 0) fail({what, ": m2 looked up while m1 is unanswered"});
+
+    // Resend m1, and take it with the next receive
+    m1.retry = 1;
+    send_rts(m1);
+    wait_quiet(400, {what, ": resend of m1"});
+    if (find_beat(TYPE_ACCEPT, m1.handle) < 0) fail({what, ": resend of m1 not stored"});
+    taker = make_rcv(k1, 90);
+    send_rcv(taker);
+    wait_quiet(400, {what, ": receive of k1"});
+    expect_pair(m1, taker, {what, ": receive takes m1, sent before m2"});
+
+    // Resend m2 and take it
+    m2.retry = 1;
+    m2.first = 1;
+    send_rts(m2);
+    wait_quiet(400, {what, ": resend of m2"});
+    send_rcv(make_rcv(k1, 90));
+    wait_quiet(400, {what, ": m2 taken"});
+    expect_blocked(k1, 0, {what, ": bucket released"});
+    ecc_check_error(6, uk_index(k2, 0), {what, ": UD0"});
+    ecc_clear(6);
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    complete_all({what, ": completions"});
   endtask
 
   task automatic test_ecc();
@@ -3023,19 +3392,22 @@ module waitara_rme_tb;
       note($sformatf("%s flips in the descriptor halves", flip));
       for (int m = 6; m < 10; m++) begin
         int u = (m - 6) / 2;
+        rts_t flipped;
         key = exact_key();
         if (u == 1) send_rts(make_rts(key));
         wait_quiet(400, "fill lower bank");
         inject(m, double_flip);
-        send_rts(make_rts(key));
+        flipped = make_rts(key);
+        send_rts(flipped);
         wait_quiet(400, "store with the flip");
         from = get_log.size();
         for (int k = 0; k <= u; k++) send_rcv(make_rcv(key, 82));
         wait_quiet(400, "take");
         ecc_expect(m, double_flip, uk_index(key, u), uk_index(key, u), $sformatf("UD memory %0d", m));
         if (double_flip) begin
-          send_rts(make_rts(key));
-          wait_quiet(400, "reposted receive");
+          flipped.retry = 1;
+          send_rts(flipped);
+          wait_quiet(400, "resend takes the reposted receive");
         end
       end
 
@@ -3077,6 +3449,9 @@ module waitara_rme_tb;
       end
       reg_check(ADDR_CPL_ERROR_COUNT, 32'hffff_ffff, model.cpl_error_count, "dropped completions");
     end
+    ecc_return_repost(3);
+    ecc_return_repost(4);
+    ecc_reject_balance();
   endtask
 
   // Memory BIST on every memory
