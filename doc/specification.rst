@@ -1226,7 +1226,7 @@ Verification plan
 
 The testbench is self-checking against a transaction-level reference model written from this page and the
 interface. It runs on the RTL and on the netlists through ``signoff``. Its runs, chosen by ``+test=NAME``, are the
-following. Directed cases 1 to 4 are described in tests/cases/directed_cases.txt.
+following. Directed cases 1 to 8 are described in tests/cases/directed_cases.txt.
 
 .. list-table::
    :header-rows: 1

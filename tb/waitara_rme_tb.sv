@@ -1850,8 +1850,8 @@ module waitara_rme_tb;
   endtask
 
   // Check the occupancy of each context bucket. Five RTS are stored and taken, and a wildcard must
-  // then skip the search. A search costs 512 cycles, so only every ninth bucket and bucket 61 also
-  // have a wildcard take one of the five by searching.
+  // then skip the search. Only every ninth bucket and bucket 61 also have a wildcard take one of the
+  // five by searching.
   task automatic occupancy_buckets();
     if (model.uk_used() != 0) fail("occupancy: unexpected store not empty");
     note("occupancy of every context bucket, search in every ninth and in 61, skip once emptied");
@@ -1890,8 +1890,9 @@ module waitara_rme_tb;
   endtask
 
   // A wildcard receive that matches no stored RTS holds the receive stream while it searches. The
-  // search reads the live entries, so the hold grows with the number stored, plus a fixed margin.
-  localparam int SEARCH_MARGIN = 40;
+  // search reads the live entries, so the hold grows with the number stored. The interface bounds it
+  // by N + 13 cycles, and the fourth exact receive follows the first by three more.
+  localparam int SEARCH_MARGIN = 16;
 
   task automatic search_hold();
     logic [11:0] context_id = wild_context();
