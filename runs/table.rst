@@ -80,4 +80,10 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 039    e9e008b, 70bcce7   Detailed route, flow extraction     -47.1    -1.21    +1.8      0         0          34,286
 039    e9e008b, 70bcce7   Clock balance and ECO, route SPEF   +3.0     0        +0.3      n/a       0          34,286
 039    e9e008b, 70bcce7   Sign-off slack, electrical (only)   +3.0     0        +2.8      n/a       0          34,286
+040    75a3dd7            Placement (clean checkout)          -245.3   -270.43  n/a       n/a       n/a        32,534
+040    75a3dd7            CTS tree and repair                 -53.4    -6.43    +8.4      n/a       n/a        34,026
+040    75a3dd7            Global route, stopped on overflow   n/a      n/a      n/a       102       n/a        n/a
+040b   ade8917            Placement (clean checkout)          -151.4   -66.75   n/a       n/a       n/a        31,912
+040b   ade8917            CTS tree and repair                 -22.2    -1.15    +1.3      n/a       n/a        33,561
+040b   ade8917            Global route (grt.odb)              +38.6    0        +17.8     0         n/a        34,547
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========
