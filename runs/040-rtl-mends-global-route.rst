@@ -87,6 +87,10 @@ among them the walk's ``candidate_key_q`` and ``best_key_q`` (38 bits each), whi
 400 more cells of ``u_posted``. The new logic pulls more of the match pipeline to the west side, and its wires
 cross the macro on the three layers left there.
 
+.. image:: img/units_040.png
+   :alt: Cells by unit on the database that the failed global route wrote (make layout-views
+         LAYOUT_SOURCE=build/flow/grt_failed.odb LAYOUT_TAG=_040)
+
 No congestion picture was drawn: ``make congestion-map`` routes the database globally again, which takes as long
 as the stage did.
 
