@@ -1851,7 +1851,12 @@ module waitara_rme_tb;
 
   // Check the occupancy of each context bucket. Five RTS are stored and taken, and a wildcard must
   // then skip the search. Only every ninth bucket and bucket 61 also have a wildcard take one of the
-  // five by searching.
+  // five by searching. The skip is timed by three exact receives right behind the wildcard, because
+  // the ingress skid buffer takes two of them while M1 holds the first. With the count at zero M1
+  // takes the first once the wildcard has left M4, and the third is taken six cycles after the
+  // wildcard. Any search would add at least eight cycles.
+  localparam int SKIP_HOLD = 6;
+
   task automatic occupancy_buckets();
     if (model.uk_used() != 0) fail("occupancy: unexpected store not empty");
     note("occupancy of every context bucket, search in every ninth and in 61, skip once emptied");
@@ -1863,7 +1868,9 @@ module waitara_rme_tb;
       rts_t s [5];
       rcv_t w;
       rcv_t empty;
+      rcv_t behind [3];
       longint start;
+      longint held;
       for (int k = 0; k < 5; k++) begin
         s[k] = make_rts({context_id, 20'($urandom), 32'($urandom)});
         send_rts(s[k]);
@@ -1873,15 +1880,21 @@ module waitara_rme_tb;
       for (int k = 0; k < 5; k++) if (k != 2 || !search) send_rcv(make_rcv(s[k].key, 109), cycle + 16);
       empty = make_rcv({context_id, 20'($urandom), 32'($urandom)}, 109, 0, 1);
       send_rcv(empty);
+      foreach (behind[k]) begin
+        behind[k] = make_rcv(exact_key(), 109);
+        send_rcv(behind[k]);
+      end
       start = cycle;
-      while (!rcv_fire_cycle.exists(empty.handle)) begin
+      while (!rcv_fire_cycle.exists(behind[2].handle)) begin
         @(posedge core_clk);
         if (cycle - start > 2000) fail($sformatf("occupancy bucket %0d: receives not taken", c));
       end
-      wait_cycles(12);
-      reg_check(ADDR_STATUS, 32'h8, 32'h0, $sformatf("no search in emptied bucket %0d", c));
+      held = rcv_fire_cycle[behind[2].handle] - rcv_fire_cycle[empty.handle];
+      if (held > SKIP_HOLD)
+        fail($sformatf("occupancy bucket %0d: third receive behind the wildcard taken %0d cycles after it, so the emptied bucket was searched", c, held));
       if (search) expect_pair(s[2], w, $sformatf("search in bucket %0d", c));
       send_rts(make_rts({context_id, empty.key[51:32], 32'($urandom)}));
+      foreach (behind[k]) send_rts(make_rts(behind[k].key));
       wait_quiet(400, "occupancy: wildcard taken");
     end
     drain_completions();
@@ -2577,10 +2590,11 @@ module waitara_rme_tb;
     trg_ready_pct = 100;
     counter_check(72, "after trigger backpressure");
     session_change();
+    session_rearm();
   endtask
 
   // Post receives of new keys, each at a free posted-receive way, and return an RTS for each
-  task automatic post_for_pairs(int count, logic [7:0] counter, output rts_t pairs [$]);
+  task automatic post_for_pairs(int count, logic [7:0] counter, output rts_t pairs [$], input bit settle = 1);
     bit used [4][256];
     foreach (used[b, i]) used[b][i] = model.pr[b][i].valid;
     pairs.delete();
@@ -2593,7 +2607,7 @@ module waitara_rme_tb;
       send_rcv(make_rcv(key, counter));
       pairs.push_back(make_rts(key));
     end
-    wait_quiet(2000, "post receives for pairs");
+    if (settle) wait_quiet(2000, "post receives for pairs");
   endtask
 
   // A SESSION write while gets are pending. The completions of the gets that carry the earlier
@@ -2678,6 +2692,117 @@ module waitara_rme_tb;
     end
     wait_quiet(2000, "session change: 256 completions");
     counter_check(58, "session change: 256 gets counted");
+  endtask
+
+  // SESSION writes with re-armed gets waiting in the result queue. Each round arms every free entry
+  // below the lowest one not yet held, then holds the GETs of the next REARM_BATCH matches behind
+  // get_tready across the write, so that the sent flag must have been cleared when they were armed.
+  // Two re-issues are queued first, because u_get_out takes two beats with get_tready low and the
+  // header of a GET taken there would keep the earlier session.
+  //
+  // The block arms the entry it picked when the last GET was armed, which lies just above the ones
+  // held in the round before. From the second round on, one get is armed and completed first, so that
+  // the next pick is made with the filled entries free again. Without it the rounds still hold every
+  // entry, in two more rounds and about 400 more matches.
+  localparam int REARM_BATCH = 16;
+  localparam int REARM_ROUNDS = 24;
+
+  task automatic wait_streams(int limit, string what);
+    int n = 0;
+    while (!streams_idle()) begin
+      @(posedge core_clk);
+      if (++n > limit) fail($sformatf("%s: streams not idle after %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic wait_gets(int count, int limit, string what);
+    int n = 0;
+    while (gets_seen < count) begin
+      @(posedge core_clk);
+      if (++n > limit) fail($sformatf("%s: %0d get beats missing after %0d cycles", what, count - gets_seen, limit));
+    end
+  endtask
+
+  task automatic session_rearm();
+    bit held [PG_ENTRIES];
+    int left = PG_ENTRIES;
+    int rounds = 0;
+    int resp;
+
+    note("SESSION written with re-armed GETs held, in rounds until every entry has been held");
+    if (model.pg_armed() != 0) fail("re-armed gets: gets still armed");
+    counter_write(59, 0, 0, 0, 0);
+    foreach (held[i]) held[i] = 0;
+    while (left > 0) begin
+      int lowest = 0;
+      int move = rounds > 0;
+      int fill = 0;
+      int batch;
+      int pads [$];
+      int moved = -1;
+      rts_t pairs [$];
+      int target;
+
+      if (++rounds > REARM_ROUNDS) fail($sformatf("re-armed gets: %0d entries never held after %0d rounds", left, REARM_ROUNDS));
+      while (held[lowest]) lowest++;
+      for (int i = 0; i < lowest; i++) if (!model.pg[i].armed) fill++;
+      if (model.pg_armed() + fill < 2) fill = 2 - model.pg_armed();
+
+      // Hold no more than fit, since a match that waits for a free entry would be armed after the write
+      batch = PG_ENTRIES - model.pg_armed() - fill;
+      if (batch > REARM_BATCH) batch = REARM_BATCH;
+      note($sformatf("re-armed gets: round %0d, %0d entries armed below entry %0d, then %0d held", rounds, fill, lowest, batch));
+
+      // Move the pick down, then arm every free entry below the lowest one not yet held
+      post_for_pairs(move + fill + batch, 59, pairs, 0);
+      wait_streams(2000, "re-armed gets: post");
+      target = gets_seen + move + fill;
+      for (int k = 0; k < move + fill; k++) send_rts(pairs[k]);
+      wait_gets(target, 2000, "re-armed gets: fill");
+
+      // Free the moved entry and queue two re-issues into u_get_out with get_tready low
+      get_ready_pct = 0;
+      if (move) begin
+        int at = find_get(pairs[0].handle);
+        if (at < 0) fail("re-armed gets: no GET for the first match");
+        moved = get_log[at].beat.index;
+        send_cpl(make_cpl(moved, get_log[at].beat.generation, model.session, 0, 1));
+      end
+      for (int i = 0; i < PG_ENTRIES && pads.size() < 2; i++)
+        if (i != moved && model.pg[i].armed && !model.pg[i].reissued) pads.push_back(i);
+      foreach (pads[k]) send_cpl(make_cpl(pads[k], model.pg[pads[k]].generation, model.session, 1, 0));
+      wait_streams(200, "re-armed gets: re-issues");
+      wait_cycles(12);
+
+      // Hold the new GETs across the write
+      for (int k = move + fill; k < pairs.size(); k++) send_rts(pairs[k]);
+      wait_streams(400, "re-armed gets: held matches");
+      wait_cycles(12);
+      session_number = session_number + 8'h13;
+      axi_write(ADDR_SESSION, {24'h0, session_number}, 4'hf, resp);
+      if (resp != 0) fail($sformatf("re-armed gets: SESSION write answered %0d", resp));
+      get_ready_pct = 100;
+      wait_gets(target + 2 + batch, 1000, "re-armed gets: held GETs");
+      model.session_settle();
+
+      // Every held GET carries the new number, and its entry stays armed through a first segment
+      for (int k = move + fill; k < pairs.size(); k++) begin
+        int at = find_get(pairs[k].handle);
+        get_t g;
+        if (at < 0) fail($sformatf("re-armed gets: no GET for RTS %h", pairs[k].handle));
+        g = get_log[at].beat;
+        if (g.session != session_number)
+          fail($sformatf("re-armed gets: held GET of index %0d carries session %h, expected %h", g.index, g.session, session_number));
+        if (!held[g.index]) left--;
+        held[g.index] = 1;
+        send_cpl(make_cpl(g.index, g.generation, g.session, 0, 0));
+      end
+    end
+    wait_quiet(1000, "re-armed gets: first segments");
+    note($sformatf("re-armed gets: every entry held across a SESSION write in %0d rounds", rounds));
+    reg_check(ADDR_CPL_ERROR_COUNT, 32'hffff_ffff, model.cpl_error_count, "re-armed gets: no completion of a held get dropped");
+    complete_all("re-armed gets: completions");
+    counter_check(59, "re-armed gets: last held gets counted");
   endtask
 
   // Registers over AXI4-Lite
