@@ -1226,7 +1226,7 @@ Verification plan
 
 The testbench is self-checking against a transaction-level reference model written from this page and the
 interface. It runs on the RTL and on the netlists through ``signoff``. Its runs, chosen by ``+test=NAME``, are the
-following. Directed cases 1 to 8 are described in tests/cases/directed_cases.txt.
+following. Directed cases 1 to 9 are described in tests/cases/directed_cases.txt.
 
 .. list-table::
    :header-rows: 1
@@ -1328,10 +1328,13 @@ once. The shares below come from the 6,000-cycle window of that run, in ``signof
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-The run named above caught 27 of 30 mutants and 20 of 20 in control logic, and covered 100% of lines and 99.8%
-of branches (629 of 630), against bars of 85%, 70% and 90%. Case 3 reaches the drain counter's branch for a cycle
-without a drain, which was believed unreachable, and catches the mutant in it. What is left:
+The testbench of the commit that lands run 040's record caught 26 of 30 mutants and 20 of 20 in control logic, and
+covered 100% of lines and 99.54% of branches (646 of 649), against bars of 85%, 70% and 90%. Case 9 catches a
+sent flag that an arm leaves set, and the occupancy task times the skip in all 64 buckets. What is left:
 
+* The walk's drain counter with bit 1 inverted is not caught. Case 3 reached its branch for a cycle without a
+  drain while receives were admitted again one a cycle, and they now follow four cycles apart, so no directed
+  case reaches it.
 * The BIST drain counter with bit 0 stuck at 1 raises ``BIST_STATUS.done`` one cycle early, before the last
   compare is merged. It shows only with a faulty macro, which the bench can't make through the ports, or against
   an exact BIST length, which this page gives only as about 2,600 cycles.
@@ -1341,10 +1344,11 @@ without a drain, which was believed unreachable, and catches the mutant in it. W
   restarts with the same parity. Case 4, which follows the readies edge by edge, therefore passes with it.
 * ``m4_walk`` stuck at 1 in the UD bank select changes the UD address only in cycles in which no UD macro is
   enabled, and no port shows it.
-* The occupancy load of a context bucket is checked by a search in 9 of the 64 buckets. A search costs one cycle
-  for each stored RTS plus 13, which is 18 cycles with the five RTS of that test, so searching every bucket would
-  add about 0.4 s of simulation. Every bucket's skip is checked.
-* The ``RETURN`` count's saturation at 65,535 receives is not reached. It is the one branch that coverage misses.
+* The occupancy load of a context bucket is checked by a search in 9 of the 64 buckets, and the skip of every
+  bucket is timed.
+* Coverage misses three branches: the ``RETURN`` count's saturation at 65,535 receives, the drain counter's
+  cycle without a drain, and the end of a search that waits to be admitted, which ``search_end_held`` no longer
+  reaches since the search ends before it lowers ``get_tready``.
 
 The project's own scripts cover what ``signoff`` does not measure.
 

@@ -70,8 +70,8 @@ starting utilization on the frozen outline rises to 55.74%.
 | Match operations per cycle, sustained | 100% | 100% (`FIGURE match_ops_pct`) | bench `+test=workload +mix=virus`, commit 4d56a0e |
 | Completions per cycle, sustained | 100% | 100% (`FIGURE cpl_ops_pct`) | bench `+test=workload +mix=virus`, commit 4d56a0e |
 | RTS in to get request out, uncontended | at most 10 cycles | 8 cycles | bench `+test=latency`, commit 4d56a0e |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (90% and 100%) | signoff mutants, run 028 (c1b513c) |
-| Coverage, lines and branches | 90% each | 100% and 99.8% | signoff coverage, run 028 (c1b513c) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 (86.7% and 100%) | signoff mutants on the testbench of the commit that lands run 040's record |
+| Coverage, lines and branches | 90% each | 100% and 99.54% (646 of 649) | signoff coverage, same run |
 | Setup, every mode, with OCV | 0 ps | run 039 sign-off: +3.0 ps at SS in func and mbist, +187.3 ps at TT, +261.8 ps at FF, scan_shift +1,349.9 ps; the route stage read -47.1 ps before the ECO; run 037: +3.9 ps | run 039 (flow of 70bcce7 from global route on) |
 | Setup, release 1.0 | 0 ps | sign-off: -111.7 ps at SS in func and mbist (1,604 endpoints, 30.36 ns), +136.4 ps at TT, +228.6 ps at FF, scan_shift met; the flow's extraction after routing reads the same; -27.9 ps at global route | run 028 (c1b513c) |
 | Hold, every mode | 0 ps | run 039 sign-off: +2.8 ps at FF in func and mbist, +3.3 ps in scan_shift, +12.0 ps at SS, +6.6 ps at TT; run 037: +4.4 ps at FF | run 039 (70bcce7) |
@@ -94,7 +94,7 @@ typical-only Liberty views with a 10% derate. Flow figures before routing rest o
 Closed on this commit: the specification, interface and integration notes (doc/), the plan review table
 (doc/design_review.rst), the Murphi protocol models (`make model`), the RTL with its changes after freeze, the
 testbench with every model counterexample replayed and a directed case for each defect that those changes mend,
-coverage, the constraints for func, scan_shift and mbist, and the unit tests and four-state reset simulation in
+mutants and coverage above their bars, the constraints for func, scan_shift and mbist, and the unit tests and four-state reset simulation in
 CI. The flow from synthesis to the GDS and the hand-off views was built from an empty build folder by release
 1.0 and run 038; run 040 repeats it on this commit's RTL as far as its record says.
 
