@@ -1332,9 +1332,11 @@ The testbench of the commit that lands run 040's record caught 26 of 30 mutants 
 covered 100% of lines and 99.54% of branches (646 of 649), against bars of 85%, 70% and 90%. Case 9 catches a
 sent flag that an arm leaves set, and the occupancy task times the skip in all 64 buckets. What is left:
 
-* The walk's drain counter with bit 1 inverted is not caught. Case 3 reached its branch for a cycle without a
-  drain while receives were admitted again one a cycle, and they now follow four cycles apart, so no directed
-  case reaches it.
+* The walk's drain counter with bit 1 inverted is not caught, and no input reaches it. It acts only in a drain
+  cycle with a count above zero and no pop. The UK write queue's admission holds waiting inserts and RTS in M2
+  to M4 to four, and nothing blocks the queue between a walk's admission and its M4, so the count starts at 1 at
+  most. That entry is written in the M4 cycle itself, since reposts, receives and walk reads are held then, so
+  the first drain cycle always pops.
 * The BIST drain counter with bit 0 stuck at 1 raises ``BIST_STATUS.done`` one cycle early, before the last
   compare is merged. It shows only with a faulty macro, which the bench can't make through the ports, or against
   an exact BIST length, which this page gives only as about 2,600 cycles.

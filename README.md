@@ -153,6 +153,9 @@ Of the verification:
   arrives while it waits would be mispredicted; the directed cases avoid it. It flags a GET that still carries the
   earlier session after the SESSION write's response, which backpressure on `get` could cause.
 - The search-hold case checks the bound with 1, 16 and 193 stored RTS and no RTS arriving during the search.
+- Case 9 reaches every pending-get entry in 16 rounds because the block picks the lowest free entry, and it
+  assumes that the egress skid buffer takes two beats while `get_tready` is low. The occupancy task's skip bound
+  of 6 cycles is this RTL's figure, not the specification's.
 - Three mutants survive with a written argument (doc/specification.rst, verification plan). The virus run's power
   window includes its setup and drain cycles.
 - The four-state reset simulation runs on the RTL, converted by Yosys, and not on a netlist.
