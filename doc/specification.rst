@@ -954,9 +954,13 @@ in a 150 um core, which is why only the short macros go north.
      - 45 um wide
      - get builder, egress skid buffers
 
-The macros block M1 to M4 only. The 256-bit descriptor path and the CAM key broadcast run west to east on M6
-over the macro field, about 450 nets. The 84 um of bank height hold 1,312 M6 tracks, and the straps over PR0 to
-PR3 (below) take 29% of them, which leaves about 930 tracks, twice the need.
+The macros block M1 to M4 only, so a wire west to east over the south row runs on M6, the one horizontal layer
+left above them. The 84 um of bank height hold 1,312 M6 tracks, and the straps over PR0 to PR3 (below) take 29% of
+them, which leaves about 930. The plan counted about 450 nets there, the 256-bit descriptor path and the CAM key
+broadcast. On the placed databases of runs 040 and 041, 998 and 921 nets have pins on both sides of PR0 below its
+top edge, and those that find no track over it take the band above the row. Global placement therefore holds the
+cells in the pocket west of PR0 and below its top edge to 60% of the placer's density (flow/place.tcl), which takes
+the pocket from 42.7% of its area in cells (run 040, whose global route overflowed over PR0) to 24.4% (run 041).
 
 Pins
 ~~~~

@@ -18,9 +18,42 @@ global_connect
 # Buffer the ports so that every switching port has its own driver or load
 buffer_ports -inputs -outputs
 
+# Cap the cell density in the pocket west of posted bank 0, below its top edge, during global placement
+# The macro's pins face east, so a cell in the pocket reaches the rest of the block only over the macro, where M6 is
+# the one horizontal layer left, or through the band above it. Uncapped, the pocket took 42.7% of its area in cells
+# and 998 nets crossed the macro, and the global route overflowed there on M6 (run 040); capped at 60%, it takes
+# 24.4%, 921 nets cross, and a trial global route of the placed database has no overflow (run 041).
+set pocket_density 60
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set pr0_box [[$block findInst {u_match\/u_posted\/g_bank\[0\].u_pr\/u_macro}] getBBox]
+set pocket [list [expr {[$core xMin] / $units}] [expr {[$core yMin] / $units}] \
+  [expr {[$pr0_box xMin] / $units - 2.0}] [expr {[$pr0_box yMax] / $units - 2.0}]]
+set pocket_blockage [create_blockage -region $pocket -max_density $pocket_density]
+puts "place: cells held to $pocket_density% of the pocket $pocket um"
+
 # Place globally, timing-driven
 set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -routability_driven -density 0.62
+
+# Take the cap off again, because the detailed placer reads any blockage as a hard one (3,485 cells failed to
+# legalize with it in place)
+odb::dbBlockage_destroy $pocket_blockage
+set pocket_cells 0
+set pocket_area 0.0
+set pocket_box [odb::Rect pocket_rect [expr {round([lindex $pocket 0] * $units)}] [expr {round([lindex $pocket 1] * $units)}] \
+  [expr {round([lindex $pocket 2] * $units)}] [expr {round([lindex $pocket 3] * $units)}]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  if {[$box xMax] > [$pocket_box xMax] || [$box yMax] > [$pocket_box yMax]} continue
+  incr pocket_cells
+  set pocket_area [expr {$pocket_area + [$master getWidth] * [$master getHeight] / ($units * $units)}]
+}
+puts [format "place: %d cells, %.1f um2, in the pocket after global placement (%.1f%% of its area)" $pocket_cells \
+  $pocket_area [expr {100.0 * $pocket_area / [$pocket_box area] * $units * $units}]]
 
 # Stitch the chains now that the flops have locations
 stitch_scan_chains 32 {core_clk cfg_clk}
