@@ -86,4 +86,7 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 040b   ade8917            Placement (clean checkout)          -151.4   -66.75   n/a       n/a       n/a        31,912
 040b   ade8917            CTS tree and repair                 -22.2    -1.15    +1.3      n/a       n/a        33,561
 040b   ade8917            Global route (grt.odb)              +38.6    0        +17.8     0         n/a        34,547
+041    3bbf499            Placement (pocket capped at 60%)    -166.6   -126.34  n/a       n/a       n/a        32,408
+041    3bbf499            CTS tree and repair                 -26.9    -0.71    +8.8      n/a       n/a        33,906
+041    3bbf499            Global route (grt.odb)              +19.7    0        +18.0     0         n/a        34,778
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

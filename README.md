@@ -9,18 +9,20 @@ with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99
 
 ## Status
 
-The design is **not signed off**. This file's text comes from the commit that lands run 040's record, and each
-figure names the run and commit that made it. This commit's RTL carries four mends made after freeze (below), and its
-constraints derate the macros' setup and hold times and budget the skew between the two clock pins. Run 040
-(runs/040-rtl-mends-global-route.rst) takes it through the flow in a clean checkout of commit 75a3dd7 with an
-empty build folder; that commit's RTL, constraints and flow are this commit's, and the later commits change only
-the testbench and the documents. Its global route ends with 102 overflows, 78 of them on M6 over posted bank 0's
-macro, and 14.6% more wire than the same stages on the earlier RTL with the new constraints (run 040b), which route
-without overflow and meet setup (+38.6 ps) and hold (+17.8 ps) after repair. The new logic draws more of the match
-pipeline west of that macro, and its wires cross it on the three layers left there. Detailed routing, the ECO
-stage, the GDS, the whole sign-off and the own checks after the GDS have therefore not run on this RTL, so every
-routed, signed-off or clock-tree figure below is from run 039 or earlier, on the RTL of commit 8708278, and says
-so.
+The design is **not signed off**. This file's text comes from the commit that lands run 041's record, and each
+figure names the run and commit that made it. This commit's RTL carries four mends made after freeze (below), and
+its constraints derate the macros' setup and hold times and budget the skew between the two clock pins. Run 040
+(runs/040-rtl-mends-global-route.rst) took it through the flow in a clean checkout of commit 75a3dd7 with an empty
+build folder, and its global route ended with 102 overflows over posted bank 0's macro. The cause was the
+placement: that macro's pins face east, and the new logic put 42.7% of the pocket west of it in cells, whose wires
+cross the macro on M6. Run 041 (runs/041-pocket-density-cap.rst) caps the cell density in that pocket during global
+placement (commit 3bbf499) and takes the same RTL and constraints from placement on. Placement now holds 24.4% of
+the pocket in cells and 921 nets cross the macro (run 040: 998), the global route converges without overflow at
+2,038,158 um of wire, and after the grt stage's repair the flow reads +19.7 ps of setup and +18.0 ps of hold with
+no slew or capacitance miss. Detailed routing of run 041 had started, and had not ended, when this commit landed;
+the ECO stage, the GDS, the whole sign-off and the own checks after the GDS have therefore not run on this RTL, so
+every routed, signed-off or clock-tree figure below is from run 039 or earlier, on the RTL of commit 8708278, and
+says so.
 
 Run 039 (runs/039-fanout-split-clock-moves.rst) is the last routed layout. Its sign-off met setup (+3.0 ps at SS),
 hold (+2.8 ps at FF) and every slew and capacitance limit in every mode and corner, and 23 other checks had passed
@@ -96,14 +98,14 @@ Closed on this commit: the specification, interface and integration notes (doc/)
 testbench with every model counterexample replayed and a directed case for each defect that those changes mend,
 mutants and coverage above their bars, the constraints for func, scan_shift and mbist, and the unit tests and four-state reset simulation in
 CI. The flow from synthesis to the GDS and the hand-off views was built from an empty build folder by release
-1.0 and run 038; run 040 repeats it on this commit's RTL as far as its record says.
+1.0 and run 038; runs 040 and 041 repeat it on this commit's RTL as far as their records say.
 
 Open, each listed in signoff/pending where it is a miss:
 
-- the layout of this RTL: its global route overflows (102, run 040), and detailed routing, the ECO stage, the
-  GDS, the whole sign-off and the own checks after the GDS (scan shift simulation, SLVT share and clock tree) have
-  not run on it. After the tree its worst setup slack is -53.4 ps, at the pending-get table's free count, against
-  -22.2 ps for the earlier RTL;
+- the layout of this RTL: run 041 reaches global route without overflow at +19.7 ps of setup and +18.0 ps of
+  hold (flow's view), 16 ps of setup under run 039's at the same stage; detailed routing, the ECO stage, the GDS,
+  the whole sign-off and the own checks after the GDS (scan shift simulation, SLVT share and clock tree) have not
+  run on it;
 - the allowed skew between the `core_clk` and `cfg_clk` pins, which the constraints hold at 25 ps in either
   direction (doc/integration.rst), has no sign-off slack of this RTL to confirm it yet;
 - the core_clk skew: 54.4 ps at SS on run 039's sign-off SPEF against 50 (best 53.7 ps in run 037; insertion met
@@ -177,6 +179,10 @@ Of the flow and the layout:
   routed at the far pins of a BUFx10 with 105 loads, run 038). The grt stage splits nets with more than 40 logic
   loads only where the driver has 100 ps of setup slack on placement's estimate, so a critical net with many
   loads keeps the gap.
+- Placement's cap on the cell density west of posted bank 0 (60%, flow/place.tcl) is a blockage that the
+  detailed placer would read as hard, so it is taken off after global placement; cells that repair and the tree
+  add later are not held by it. Of the caps tried, 55% could not be legalized with the blockage kept, and 80%
+  left 8 overflows in a trial global route (run 041).
 - A balanced rebuild of placement's buffer chains made setup worse after repair on run 038's tree (-40.2 ps
   against +27.6 ps), so the chains stay, and the repost queue's select still passes six buffers in series.
 - The ECO stage moves a cell one or two threshold-voltage steps only, so a miss on a path whose cells are at the
@@ -200,8 +206,9 @@ Of the flow and the layout:
   169), so no tool installed here reads it back. It is zero-delay activity without glitches.
 - The sign-off lock check reads the locked limits' source beside the checkout, so a run made in a worktree
   elsewhere reports it not applicable.
-- CI takes about 1,600 to 1,750 s in a fresh clone, over its 20-minute aim; `make place` is about 1,300 s of it.
-  Without synthesis's buffers it took 827 s, but global route then congested (run 036b).
+- CI took 2,830 s on the last landing, over its 20-minute aim. `make place` is most of it: in run 040, synthesis
+  took 7 minutes and placement 34 on four threads. Without synthesis's buffers it took 827 s on the earlier
+  RTL, but global route then congested (run 036b).
 - The layout pictures infer the unit of cells that synthesis named without one, and label the north row's
   narrow UD and PG halves like the wide ones in the south row.
 - The Liberty and LEF loading is repeated in several scripts (flow/setup.tcl, flow/views.tcl, flow/eco_clock.tcl,
@@ -221,8 +228,8 @@ detailed placement (`make place`), the floorplan and scan check (`make check-flo
 failed`. A failing step whose name begins a row of signoff/pending is reported as a listed miss and does not fail
 CI. Today that is the utilization step alone. The floorplan and scan check judges the core outline, the macros'
 places and orientations, the keep-outs, the pin sides, the routing layers and the scan chains, and fails CI on any
-of them (it fails on a placed database with one posted-table macro turned from MY to R0). CI took 1,581 s and
-1,727 s on the two landings before this commit, over its 20-minute aim.
+of them (it fails on a placed database with one posted-table macro turned from MY to R0). CI took 1,727 s and
+2,830 s on the two landings before this commit, over its 20-minute aim.
 
 Other targets:
 
