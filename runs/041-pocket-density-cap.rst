@@ -41,8 +41,8 @@ Change
 ------
 
 Global placement now sees a blockage over the pocket with a maximum density, and the blockage is destroyed before
-the detailed placer, which reads any blockage as hard. Trials from run 040's power grid, three at a time on four
-threads each:
+the detailed placer, which reads any blockage as hard. Trials from run 040's power grid, two or three at a time
+on four threads each:
 
 ======================  ==============  ==============  ==============  ==============
 Pocket cap              none (run 040)  80%             60% (run 041)   55%
@@ -58,8 +58,8 @@ Trial global route      69 overflows,   8 overflows,    0 overflows,    n/a
 ======================  ==============  ==============  ==============  ==============
 
 The 55% trial kept the blockage through the detailed placer, which then failed to legalize 3,485 cells
-(DPL-0036); trials at 70% and 85% with the blockage kept were stopped for the same reason, and the 60% and 80%
-trials ran again with the blockage destroyed after global placement. The 60% cap is the one that lowers the nets
+(DPL-0036); trials at 70% and 85% with the blockage kept were stopped in the detailed placer once it had, and
+the 60% and 80% trials ran with the blockage destroyed after global placement. The 60% cap is the one that lowers the nets
 across PR0 below run 040b's, and the one committed.
 
 The 60% trial took the cap from an environment variable; commit 3bbf499 writes it into the script. A placement
