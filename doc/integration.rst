@@ -353,8 +353,9 @@ Return mode and the interrupt
 
 When the wildcard table is full, the block returns the receive and every receive after it, and sets
 ``IRQ_STATUS[2]``. Your driver reads ``RETURN``, writes ``RETURN_ACK``, waits for its write response, and then
-reposts the returned receives in order, starting at the handle in ``RETURN``. It must not present receives
-between the ``RETURN_ACK`` write and its response.
+reposts, in order, the receive whose handle ``RETURN`` gives and the last ``RETURN[31:16]`` - 1 receives that it
+presented before the ``RETURN_ACK`` write. It must not present receives between the ``RETURN_ACK`` write and its
+response.
 
 ``cfg_irq`` is a level on ``cfg_clk``, high while any enabled bit of ``IRQ_STATUS`` is set. ``IRQ_ENABLE`` resets
 to 0. Enable the sources you handle after each core reset. The bits are cleared by writing 1.

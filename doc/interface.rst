@@ -351,6 +351,7 @@ The initiator must keep to these rules, which keep each initiator's messages of 
 
 * Resend every rejected RTS, with ``retry`` set, until it is accepted, in the original order.
 * Set ``first`` only when every earlier RTS of the same key has been answered by GET or ACCEPT.
+* A core reset ends every earlier REJECT: send an RTS rejected before it again as new, with ``retry`` clear.
 
 A rejected key therefore blocks only the later RTS of that key and of the keys that share its bucket, and an
 RTS whose key has no earlier unanswered RTS is always looked up.
@@ -374,7 +375,8 @@ entry in that time can keep the searching receive from being returned.
 
 When the wildcard table is full, the receive is returned. The block enters return mode, logs the receive's
 handle in ``RETURN``, raises the interrupt, and returns every receive admitted after it as well, counting them
-in ``RETURN``. You repost them in order after writing ``RETURN_ACK``, which ends return mode. Return mode ends,
+in ``RETURN``. You repost them in order after writing ``RETURN_ACK`` (the receive named in ``RETURN``, then the
+last count - 1 receives presented before the write), which ends return mode. Return mode ends,
 and the write response comes, only once every receive accepted on ``rcv`` before the write has been admitted
 and returned, so a receive that was waiting in the block can't overtake the returned ones. Present no receive
 between the ``RETURN_ACK`` write and its write response. A returned receive that you repost while its table
@@ -648,10 +650,12 @@ The AXI4-Lite slave runs on ``cfg_clk`` and passes each access to the core. Writ
 before the write response, and reads return the value at a point between the read address and the read data.
 A counter access takes the slot of one completion. A write to ``SESSION`` takes effect at some point between its acceptance and its
 response, so gets that leave in that interval may carry either session. A write that changes the number frees
-every pending-get entry whose get has already left with the earlier session, and the entry can be armed again
-at once. Completions of gets that carry the earlier session are dropped and logged in ``CPL_ERROR`` as
-kind 0. A get that has not left when the number changes, a reissued one included, carries the new session and
-keeps its entry. ``COUNTER_COUNT`` and ``COUNTER_CONFIG`` writes change only the bytes whose strobe is set, in
+every pending-get entry whose get has already taken the earlier session, and the entry can be armed again at
+once. Completions of gets that carry the earlier session are dropped and logged in ``CPL_ERROR`` as kind 0. A GET
+takes its session when it enters the two-beat egress buffer. Up to two that wait there when the number changes
+carry the earlier session even when they leave after the response, and the change frees their entries. A get that
+has not entered that buffer when the number changes, a reissued one included, carries the new session and keeps
+its entry. ``COUNTER_COUNT`` and ``COUNTER_CONFIG`` writes change only the bytes whose strobe is set, in
 one step against the completions.
 
 Memory BIST

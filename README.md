@@ -131,14 +131,8 @@ because Icarus cannot annotate this flat netlist in reasonable time.
 
 Of the design:
 
-- A receive admitted again after an uncorrectable descriptor that finds the wildcard table full itself starts
-  return mode after receives posted behind it have been processed, so those are neither returned nor reposted by
-  the driver's procedure, and their order against it is not kept. The interface already leaves the order of up to
-  five such receives free.
 - An RTS admitted in the five cycles between a receive's admission and the count of its descriptor REJECT is
   decided on the count without that increment (doc/specification.rst, "Uncorrectable descriptor").
-- The resend of an RTS rejected before a core reset decrements the blocked count of a REJECT made after it, since
-  the reset clears the counts but the initiator still holds the earlier REJECT.
 - With RTS of other keys stored without pause into the bank that a search reads alone, the search can hold the
   receive stream for more than 524 cycles (the term Y of the bound in the specification).
 - A completion that carries a valid index and generation it was not given can leave the free count of the
