@@ -40,8 +40,8 @@ Its functional and BIST constraints allow 25 ps of skew between the rising edges
 pins in either direction, as an inter-clock uncertainty added to the common one (63 ps for setup and 33 ps for
 hold). Your tree must deliver the two clocks to the pins within that skew. With ``cfg_clk`` late, the hold checks
 from ``core_clk`` to ``cfg_clk`` bind, and with ``cfg_clk`` early, those from ``cfg_clk`` to ``core_clk``. On the
-clock tree's database of run 040, with placement's wire estimate, they keep +16.4 ps and +15.1 ps at FF beyond the
-budget, and the setup checks several hundred picoseconds. Sign-off has not yet timed this RTL's layout, so these
+global-routed database of run 041, with the global router's wire estimate, they keep +18.5 ps and +23.3 ps at FF
+beyond the budget, and the setup checks over 380 ps at SS. Sign-off has not yet timed this RTL's layout, so these
 are estimates. These paths lie inside the block and are
 not in the Liberty models, so a skew between the two pins comes off their slack without showing in your timing
 run. The Liberty models contain the insertion delay of the block's own trees in their arcs, so you add no latency

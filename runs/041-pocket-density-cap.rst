@@ -125,22 +125,84 @@ violation.
 Detailed route
 --------------
 
-``make route`` started on the stage's database on 12 threads at the time this record was written. Its result,
-the ECO stage, the GDS, the hand-off views, the whole sign-off and the own checks after the GDS are not part of
-this record: they have not run on this RTL.
+The first ``make route`` ran on the stage's database on 12 threads. Its passes left 73,687, 22,542, 20,763 and
+2,301 violations, the first two ending 54 and 70 minutes into the route, with up to 10 GB in swap at a peak of
+47.8 GB. The last reading, 4 h 30 min in and around its twelfth pass, showed 29 violations. Its machine was then
+replaced, and the build folder was lost with it, so its result is unknown.
+
+Rebuild from a clean checkout
+-----------------------------
+
+A clean checkout of commit 915bae1, whose flow files and RTL are those of 3bbf499, rebuilt the run on a new machine
+with an empty build folder (``make route``). Synthesis took 4 minutes, placement 27, the tree 34 and the grt stage
+2 h 22 min, on four threads. Every figure that the stages print is the same as above: 5,781 cells in the pocket,
+-166.63 ps and -126.34 ns after placement, 9,890 hold buffers and -26.9 ps after the tree, 2,038,158 um of wire
+at global route, 3,237 and 78 hold buffers, and +19.7 ps, +18.0 ps and 34,778 um2 after the grt stage. The stages
+up to global route therefore repeat exactly from the committed files.
+
+The rebuild's detailed route ended its first pass with 73,687 violations and 1,781,166 um of wire, as the first
+route's did, after 38 min 44 s of the pass and 45.9 GB at its peak::
+
+    [INFO DRT-0199]   Number of violations = 73687.
+    [INFO DRT-0267] cpu time = 07:01:52, elapsed time = 00:38:44, memory = 44646.14 (MB), peak = 45858.84 (MB)
+
+It was stopped in its second pass, 47 minutes in, because the first route had needed over four hours and could
+not have ended before this record landed, and because the congestion map below needs memory that the route fills.
+
+The congestion map of the rebuild's ``grt.odb`` (``make congestion-map``, which routes it globally again with the
+grt stage's layer reserves)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1008490        394736           39.14%             0 /  0 /  0
+    M3             1529393        885470           57.90%             0 /  0 /  0
+    M4             1165842        435475           37.35%             0 /  0 /  0
+    M5             1437552        642019           44.66%             0 /  0 /  0
+    M6             1230940        395140           32.10%             0 /  0 /  0
+    M7             1251998        317232           25.34%             0 /  0 /  0
+    Total          7624215       3070072           40.27%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2054537 um
+
+It converged without overflow after 12 of its extra iterations. The band between the two macro rows carries the
+highest usage, and the macros read nearly full because their obstructions leave few tracks over them.
+
+.. image:: img/congestion_041.png
+   :alt: Routing congestion of run 041's global-routed database (make congestion-map
+         CONGESTION_PNG=runs/img/congestion_041.png)
+
+Paths between the two clocks
+----------------------------
+
+The rebuild's ``grt.odb`` was timed once more with the functional constraints, which hold ``scan_en`` and
+``test_mode`` low and add the 25 ps inter-clock uncertainty, on the global router's parasitics (flow/setup.tcl's
+two corners, the platform's setRC.tcl with flow/layer_rc.tcl, ``set_wire_rc -clock -layer M5``,
+``estimate_parasitics -global_routing``, then ``report_checks`` from one clock's register clock pins to the
+other's data and asynchronous pins at each corner). The worst register-to-register slacks:
+
+=============================  ===============  ===============  ========================
+Direction                      Hold at FF       Hold at SS       Setup at SS
+=============================  ===============  ===============  ========================
+``core_clk`` to ``cfg_clk``    +18.5 ps         +55.6 ps         +621.8 ps
+``cfg_clk`` to ``core_clk``    +23.3 ps         +115.5 ps        +381.7 ps
+=============================  ===============  ===============  ========================
+
+The worst hold endpoints are ``u_cfg/rdata[15]`` and ``u_regs/wdata_q[19]``. The report between the clocks without
+the register filter also lists two port paths of the shift chain, ``scan_in[31]`` to the ``SI`` pin of
+``u_cfg/req_address[2]`` (-171.9 ps of hold at FF) and a ``cfg_clk`` register to ``scan_out[31]`` (-113.3 ps of
+setup at SS). The ports are timed on ``core_clk``, and this report does not prune the scan input arcs of a flop
+whose ``SE`` is held low. Run 039's sign-off met hold in func mode, and whether it times these two paths on this
+layout is not known until it runs. doc/integration.rst gives the two hold figures as estimates.
 
 What did not run
 ----------------
 
-No congestion picture was drawn, since ``make congestion-map`` routes the database globally again, which would
-have run beside the detailed route on a machine whose memory that route fills. No sign-off slack exists yet for
-the paths between ``core_clk`` and ``cfg_clk`` under the 25 ps skew budget: the figures in doc/integration.rst
-are run 040's estimate on the tree's database.
+No detailed route of this RTL has ended, so the ECO stage, the GDS, the hand-off views, the whole sign-off and the
+own checks after the GDS have not run on it. No sign-off slack exists yet for the paths between ``core_clk`` and
+``cfg_clk``.
 
 Next
 ----
 
-Detailed routing, then the ECO stage, ``make final`` and ``make signoff`` with the own checks, from this commit in
-a clean checkout, whose stages up to global route this run's build folder holds by content key. Setup at global
-route stands 16 ps under run 039's, and run 039's routed wires cost its worst paths 82.8 ps, which its ECO stage
-recovered to +3.0 ps; the ECO's margin may not be enough here.
+Detailed routing from the rebuild's ``grt.odb``, then the ECO stage, ``make final`` and ``make signoff`` with the
+own checks, in the same clean checkout, whose build folder holds every stage up to global route by content key.
+Setup at global route stands 16 ps under run 039's, and run 039's routed wires cost its worst paths 82.8 ps, which
+its ECO stage recovered to +3.0 ps; the ECO's margin may not be enough here.

@@ -89,4 +89,7 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 041    3bbf499            Placement (pocket capped at 60%)    -166.6   -126.34  n/a       n/a       n/a        32,408
 041    3bbf499            CTS tree and repair                 -26.9    -0.71    +8.8      n/a       n/a        33,906
 041    3bbf499            Global route (grt.odb)              +19.7    0        +18.0     0         n/a        34,778
+041    3bbf499            Detailed route, lost at 4 h 30 min  n/a      n/a      n/a       n/a       29         n/a
+041    915bae1            Global route (clean checkout)       +19.7    0        +18.0     0         n/a        34,778
+041    915bae1            Detailed route, stopped in pass 2   n/a      n/a      n/a       n/a       73,687     n/a
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

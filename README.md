@@ -9,7 +9,7 @@ with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99
 
 ## Status
 
-The design is **not signed off**. This file's text comes from the commit that lands run 041's record, and each
+The design is **not signed off**. This file's text comes from the commit that lands run 041's rebuild, and each
 figure names the run and commit that made it. This commit's RTL carries four mends made after freeze (below), and
 its constraints derate the macros' setup and hold times and budget the skew between the two clock pins. Run 040
 (runs/040-rtl-mends-global-route.rst) took it through the flow in a clean checkout of commit 75a3dd7 with an empty
@@ -19,10 +19,11 @@ cross the macro on M6. Run 041 (runs/041-pocket-density-cap.rst) caps the cell d
 placement (commit 3bbf499) and takes the same RTL and constraints from placement on. Placement now holds 24.4% of
 the pocket in cells and 921 nets cross the macro (run 040: 998), the global route converges without overflow at
 2,038,158 um of wire, and after the grt stage's repair the flow reads +19.7 ps of setup and +18.0 ps of hold with
-no slew or capacitance miss. Detailed routing of run 041 had started, and had not ended, when this commit landed;
-the ECO stage, the GDS, the whole sign-off and the own checks after the GDS have therefore not run on this RTL, so
-every routed, signed-off or clock-tree figure below is from run 039 or earlier, on the RTL of commit 8708278, and
-says so.
+no slew or capacitance miss. A clean checkout of commit 915bae1 with an empty build folder rebuilt run 041 to
+global route on a new machine with every stage's figures unchanged. No detailed route of this RTL has ended (the
+first was lost with its machine after 4 h 30 min, the rebuild's was stopped in its second pass), so the ECO stage,
+the GDS, the whole sign-off and the own checks after the GDS have not run on it, and every routed, signed-off or
+clock-tree figure below is from run 039 or earlier, on the RTL of commit 8708278, and says so.
 
 Run 039 (runs/039-fanout-split-clock-moves.rst) is the last routed layout. Its sign-off met setup (+3.0 ps at SS),
 hold (+2.8 ps at FF) and every slew and capacitance limit in every mode and corner, and 23 other checks had passed
@@ -103,11 +104,12 @@ CI. The flow from synthesis to the GDS and the hand-off views was built from an 
 Open, each listed in signoff/pending where it is a miss:
 
 - the layout of this RTL: run 041 reaches global route without overflow at +19.7 ps of setup and +18.0 ps of
-  hold (flow's view), 16 ps of setup under run 039's at the same stage; detailed routing, the ECO stage, the GDS,
-  the whole sign-off and the own checks after the GDS (scan shift simulation, SLVT share and clock tree) have not
-  run on it;
+  hold (flow's view), 16 ps of setup under run 039's at the same stage, and repeats from a clean checkout;
+  detailed routing, the ECO stage, the GDS, the whole sign-off and the own checks after the GDS (scan shift
+  simulation, SLVT share and clock tree) have not run on it;
 - the allowed skew between the `core_clk` and `cfg_clk` pins, which the constraints hold at 25 ps in either
-  direction (doc/integration.rst), has no sign-off slack of this RTL to confirm it yet;
+  direction (doc/integration.rst), has no sign-off slack of this RTL to confirm it yet; on run 041's global
+  route the register paths between the clocks keep +18.5 ps and +23.3 ps of hold at FF beyond it;
 - the core_clk skew: 54.4 ps at SS on run 039's sign-off SPEF against 50 (best 53.7 ps in run 037; insertion met
   at 389.3 ps), on the earlier RTL;
 - the starting utilization, 55.74% against 54% within one point, which CI reports as a listed miss on its own.
@@ -161,10 +163,11 @@ Of the verification:
 
 Of the flow and the layout:
 
-- The detailed router needs 44 to 48 GB on this 47 GB machine and pages up to 7.5 GB into a swap file (run 039:
-  47.8 GB peak, 1 h 53 min). Neither the thread count nor the allocator changes it (runs 022 to 035), and an ECO
-  route costs more (27.1 GB a tenth into its first pass for 125 cleared nets, run 035), so the ECO stage does not
-  route.
+- The detailed router needs 44 to 48 GB on this 47 GB machine and pages up to 10 GB into a swap file (run 039:
+  47.8 GB peak and 7.5 GB in swap, 1 h 53 min). On run 041 the first pass alone took 38 min 44 s, and the route
+  had not ended after 4 h 30 min. Neither the thread count nor the allocator changes the memory (runs 022 to 035),
+  and an ECO route costs more (27.1 GB a tenth into its first pass for 125 cleared nets, run 035), so the ECO
+  stage does not route.
 - Run 039 met setup at sign-off by +3.0 ps, the ECO stage's margin: the repost queue's `behind` paths read
   +35.7 ps or more at global route and -47.1 ps after routing, and the ECO's threshold-voltage swaps and two clock
   moves recovered the rest. A route that loses more on those paths leaves a miss that only a new global route can
@@ -200,9 +203,10 @@ Of the flow and the layout:
   169), so no tool installed here reads it back. It is zero-delay activity without glitches.
 - The sign-off lock check reads the locked limits' source beside the checkout, so a run made in a worktree
   elsewhere reports it not applicable.
-- CI took 2,830 s on the last landing, over its 20-minute aim. `make place` is most of it: in run 040, synthesis
-  took 7 minutes and placement 34 on four threads. Without synthesis's buffers it took 827 s on the earlier
-  RTL, but global route then congested (run 036b).
+- CI took 3,200 s on the last landing, over its 20-minute aim. `make place` is most of it: in the rebuild of
+  run 041, synthesis took 4 minutes and placement 27 on four threads, while CI's functional sign-off steps, run
+  at `-j 8` beside that rebuild, took 943 s. Without synthesis's buffers placement took 827 s on the earlier RTL,
+  but global route then congested (run 036b).
 - The layout pictures infer the unit of cells that synthesis named without one, and label the north row's
   narrow UD and PG halves like the wide ones in the south row.
 - The Liberty and LEF loading is repeated in several scripts (flow/setup.tcl, flow/views.tcl, flow/eco_clock.tcl,
@@ -222,8 +226,8 @@ detailed placement (`make place`), the floorplan and scan check (`make check-flo
 failed`. A failing step whose name begins a row of signoff/pending is reported as a listed miss and does not fail
 CI. Today that is the utilization step alone. The floorplan and scan check judges the core outline, the macros'
 places and orientations, the keep-outs, the pin sides, the routing layers and the scan chains, and fails CI on any
-of them (it fails on a placed database with one posted-table macro turned from MY to R0). CI took 1,727 s and
-2,830 s on the two landings before this commit, over its 20-minute aim.
+of them (it fails on a placed database with one posted-table macro turned from MY to R0). CI took 2,830 s and
+3,200 s on the two landings before this commit, over its 20-minute aim.
 
 Other targets:
 
