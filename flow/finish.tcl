@@ -1,8 +1,8 @@
 # Waitara-RME final database and GDS
 
 source flow/setup.tcl
-# The routed database after its ECO
-read_db build/flow/eco.odb
+# The routed database after its ECO and route repair
+read_db build/flow/eco_route.odb
 set final_dir build/flow/final
 file mkdir $final_dir
 

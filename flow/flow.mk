@@ -23,7 +23,7 @@ place: $(FLOW_BUILD)/placed.odb
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/routed.odb
-eco: $(FLOW_BUILD)/eco.odb
+eco: $(FLOW_BUILD)/eco_route.odb
 final: $(FLOW_BUILD)/final/waitara_rme.gds
 views: $(VIEWS_BUILD)/waitara_rme.lef
 
@@ -116,8 +116,18 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.key
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/eco_report.log flow/eco_report.tcl
 
+# Route repair: the nets in the detailed route's last violations routed again on the ECO's database
+$(FLOW_BUILD)/route_drc.rpt: $(FLOW_BUILD)/routed.odb
+	touch -a $@
+
+$(FLOW_BUILD)/eco_route.key: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/route_drc.rpt flow/setup.tcl flow/eco_route.tcl FORCE
+	$(call content_key)
+
+$(FLOW_BUILD)/eco_route.odb: $(FLOW_BUILD)/eco_route.key
+	$(OPENROAD_RUN) -log $(FLOW_BUILD)/eco_route.log flow/eco_route.tcl
+
 # Fill, final database, DEF, netlist and GDS
-$(FLOW_BUILD)/final.key: $(FLOW_BUILD)/eco.odb flow/setup.tcl flow/finish.tcl FORCE
+$(FLOW_BUILD)/final.key: $(FLOW_BUILD)/eco_route.odb flow/setup.tcl flow/finish.tcl FORCE
 	$(call content_key)
 
 $(FLOW_BUILD)/final/waitara_rme.gds: $(FLOW_BUILD)/final.key

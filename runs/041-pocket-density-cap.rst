@@ -140,14 +140,36 @@ with an empty build folder (``make route``). Synthesis took 4 minutes, placement
 at global route, 3,237 and 78 hold buffers, and +19.7 ps, +18.0 ps and 34,778 um2 after the grt stage. The stages
 up to global route therefore repeat exactly from the committed files.
 
-The rebuild's detailed route ended its first pass with 73,687 violations and 1,781,166 um of wire, as the first
-route's did, after 38 min 44 s of the pass and 45.9 GB at its peak::
+The rebuild's detailed route (``make route``, 12 threads) ended its 30 passes with one violation, in 3 h 28 min,
+and the stage took 3 h 39 min with its extraction and report. Its first pass left 73,687 violations and
+1,781,166 um of wire, as the first route's did, and the next six left 22,542, 20,763, 2,301, 785, 359 and 137. The
+first four took 40, 54, 34 and 18 minutes, with up to 11 GB in swap at a peak of 47.8 GB, and each later pass
+under ten. From the 20th pass on one M3 spacing violation stayed::
 
-    [INFO DRT-0199]   Number of violations = 73687.
-    [INFO DRT-0267] cpu time = 07:01:52, elapsed time = 00:38:44, memory = 44646.14 (MB), peak = 45858.84 (MB)
+    [INFO DRT-0267] cpu time = 30:38:50, elapsed time = 03:27:52, memory = 42649.55 (MB), peak = 47837.16 (MB)
+    route: 1 routing violations
 
-It was stopped in its second pass, 47 minutes in, because the first route had needed over four hours and could
-not have ended before this record landed, and because the congestion map below needs memory that the route fills.
+    violation type: Metal Spacing
+            srcs: net:VSS net:net24710
+            bbox = (180.7050, 112.8430) - (180.7200, 112.8770) on Layer M3
+
+``net24710`` joins two of the grt stage's hold buffers (``hold24710`` to ``hold31996``). The route has
+1,781,648 um of wire and 1,881,813 vias. The route stage's view on its own extraction:
+
+=============================  ===============  ===============
+Route stage, route SPEF        run 039          run 041
+=============================  ===============  ===============
+Setup WNS at SS                -47.1 ps         -41.4 ps
+Setup TNS                      -1,211.1 ps      -566.8 ps
+Hold WNS at FF                 +1.8 ps          -0.2 ps
+Slew and capacitance misses    0                0
+Routing violations             0                1
+=============================  ===============  ===============
+
+The worst setup endpoints are ``u_match/m2_q[16]`` (-41.4 ps), ``u_match/u_unexp/uk_addr_q[10]`` (-35.6 ps) and
+``u_match/m2_q[13]`` (-33.6 ps), so the routed wires cost the match pipeline's worst paths 61.1 ps against the
+grt stage's +19.7 ps (run 039: 82.8 ps on the repost queue's paths). The one hold miss is
+``u_get/g_entry[54].number_q[7]/SI`` at FF (-0.2 ps).
 
 The congestion map of the rebuild's ``grt.odb`` (``make congestion-map``, which routes it globally again with the
 grt stage's layer reserves)::
@@ -192,17 +214,33 @@ setup at SS). The ports are timed on ``core_clk``, and this report does not prun
 whose ``SE`` is held low. Run 039's sign-off met hold in func mode, and whether it times these two paths on this
 layout is not known until it runs. doc/integration.rst gives the two hold figures as estimates.
 
+Route repair
+------------
+
+Sign-off's DRC deck fails on any M3 spacing marker, and the ECO stage swaps threshold voltages only, so it would
+leave the violation in the GDS. A new step of ``make eco``, flow/eco_route.tcl, runs after the timing ECO on its
+database: it takes the wires of the signal nets that the route's last report names off (here ``net24710``), routes
+them again with the detailed router, which keeps every other wire, and writes ``eco_route.odb``, which
+``make final`` now reads. The router reads the nets' guides from the database, so they follow their global routes
+again.
+
+One try of the step on ``routed.odb``, beside the ECO stage, showed what it costs: the router prepared every
+instance's pin access and assigned tracks again, then visited every tile in its first pass, at 23.8 GB a tenth in
+and 39.8 GB a fifth in, with no violation found so far. It was stopped there so that the ECO stage would not page,
+and the step runs alone.
+
 What did not run
 ----------------
 
-No detailed route of this RTL has ended, so the ECO stage, the GDS, the hand-off views, the whole sign-off and the
-own checks after the GDS have not run on it. No sign-off slack exists yet for the paths between ``core_clk`` and
-``cfg_clk``.
+The ECO stage had not ended when this record was written: its clock balance read core_clk's sinks at 312.4 to
+430.4 ps at SS on the route SPEF (118.0 ps of skew, run 039: 93.2 ps) before its swaps. The route repair, the GDS,
+the hand-off views, the whole sign-off and the own checks after the GDS have not run on this RTL, and no sign-off
+slack exists yet for the paths between ``core_clk`` and ``cfg_clk``.
 
 Next
 ----
 
-Detailed routing from the rebuild's ``grt.odb``, then the ECO stage, ``make final`` and ``make signoff`` with the
-own checks, in the same clean checkout, whose build folder holds every stage up to global route by content key.
-Setup at global route stands 16 ps under run 039's, and run 039's routed wires cost its worst paths 82.8 ps, which
-its ECO stage recovered to +3.0 ps; the ECO's margin may not be enough here.
+The ECO stage and the route repair (``make eco``), ``make final`` and ``make signoff`` with the own checks, in the
+same clean checkout, whose build folder holds every stage up to the detailed route by content key. The route
+stage's -41.4 ps is 5.7 ps better than run 039's -47.1 ps, which its ECO stage recovered to +3.0 ps, but core_clk's
+tree starts the clock balance 24.8 ps wider than run 039's did.

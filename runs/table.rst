@@ -92,4 +92,5 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 041    3bbf499            Detailed route, lost at 4 h 30 min  n/a      n/a      n/a       n/a       29         n/a
 041    915bae1            Global route (clean checkout)       +19.7    0        +18.0     0         n/a        34,778
 041    915bae1            Detailed route, stopped in pass 2   n/a      n/a      n/a       n/a       73,687     n/a
+041    05f64d0            Detailed route, flow extraction     -41.4    -0.57    -0.2      0         1          34,778
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

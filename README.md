@@ -9,8 +9,8 @@ with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99
 
 ## Status
 
-The design is **not signed off**. This file's text comes from the commit that lands run 041's rebuild, and each
-figure names the run and commit that made it. This commit's RTL carries four mends made after freeze (below), and
+The design is **not signed off**. This file's text comes from the commit that lands run 041's detailed route, and
+each figure names the run and commit that made it. This commit's RTL carries four mends made after freeze (below), and
 its constraints derate the macros' setup and hold times and budget the skew between the two clock pins. Run 040
 (runs/040-rtl-mends-global-route.rst) took it through the flow in a clean checkout of commit 75a3dd7 with an empty
 build folder, and its global route ended with 102 overflows over posted bank 0's macro. The cause was the
@@ -20,9 +20,10 @@ placement (commit 3bbf499) and takes the same RTL and constraints from placement
 the pocket in cells and 921 nets cross the macro (run 040: 998), the global route converges without overflow at
 2,038,158 um of wire, and after the grt stage's repair the flow reads +19.7 ps of setup and +18.0 ps of hold with
 no slew or capacitance miss. A clean checkout of commit 915bae1 with an empty build folder rebuilt run 041 to
-global route on a new machine with every stage's figures unchanged. No detailed route of this RTL has ended (the
-first was lost with its machine after 4 h 30 min, the rebuild's was stopped in its second pass), so the ECO stage,
-the GDS, the whole sign-off and the own checks after the GDS have not run on it, and every routed, signed-off or
+global route on a new machine with every stage's figures unchanged, and its detailed route (flow of 05f64d0)
+ended after 30 passes with one M3 spacing violation and -41.4 ps of setup and -0.2 ps of hold on its own
+extraction (run 039: -47.1 ps and +1.8 ps). The ECO stage, the route repair that routes the violation's net again,
+the GDS, the whole sign-off and the own checks after the GDS have not run on it, so every signed-off or
 clock-tree figure below is from run 039 or earlier, on the RTL of commit 8708278, and says so.
 
 Run 039 (runs/039-fanout-split-clock-moves.rst) is the last routed layout. Its sign-off met setup (+3.0 ps at SS),
@@ -104,9 +105,10 @@ CI. The flow from synthesis to the GDS and the hand-off views was built from an 
 Open, each listed in signoff/pending where it is a miss:
 
 - the layout of this RTL: run 041 reaches global route without overflow at +19.7 ps of setup and +18.0 ps of
-  hold (flow's view), 16 ps of setup under run 039's at the same stage, and repeats from a clean checkout;
-  detailed routing, the ECO stage, the GDS, the whole sign-off and the own checks after the GDS (scan shift
-  simulation, SLVT share and clock tree) have not run on it;
+  hold (flow's view) and repeats from a clean checkout, and its detailed route leaves one M3 spacing violation
+  with -41.4 ps of setup and -0.2 ps of hold on the route SPEF; the ECO stage, the route repair, the GDS, the
+  whole sign-off and the own checks after the GDS (scan shift simulation, SLVT share and clock tree) have not run
+  on it;
 - the allowed skew between the `core_clk` and `cfg_clk` pins, which the constraints hold at 25 ps in either
   direction (doc/integration.rst), has no sign-off slack of this RTL to confirm it yet; on run 041's global
   route the register paths between the clocks keep +18.5 ps and +23.3 ps of hold at FF beyond it;
@@ -163,11 +165,12 @@ Of the verification:
 
 Of the flow and the layout:
 
-- The detailed router needs 44 to 48 GB on this 47 GB machine and pages up to 10 GB into a swap file (run 039:
-  47.8 GB peak and 7.5 GB in swap, 1 h 53 min). On run 041 the first pass alone took 38 min 44 s, and the route
-  had not ended after 4 h 30 min. Neither the thread count nor the allocator changes the memory (runs 022 to 035),
-  and an ECO route costs more (27.1 GB a tenth into its first pass for 125 cleared nets, run 035), so the ECO
-  stage does not route.
+- The detailed router needs 44 to 48 GB on this 47 GB machine and pages up to 11 GB into a swap file (run 039:
+  47.8 GB peak and 7.5 GB in swap, 1 h 53 min; run 041: 47.8 GB, 3 h 28 min for 30 passes, the first four of them
+  2 h 26 min). Neither the thread count nor the allocator changes the memory (runs 022 to 035), and an ECO route
+  costs about as much (27.1 GB a tenth into its first pass for 125 cleared nets, run 035; 39.8 GB a fifth into it
+  for one net, run 041), so the timing ECO does not route, and the route repair runs only where the route left
+  violations, alone on the machine.
 - Run 039 met setup at sign-off by +3.0 ps, the ECO stage's margin: the repost queue's `behind` paths read
   +35.7 ps or more at global route and -47.1 ps after routing, and the ECO's threshold-voltage swaps and two clock
   moves recovered the rest. A route that loses more on those paths leaves a miss that only a new global route can
@@ -211,7 +214,8 @@ Of the flow and the layout:
   narrow UD and PG halves like the wide ones in the south row.
 - The Liberty and LEF loading is repeated in several scripts (flow/setup.tcl, flow/views.tcl, flow/eco_clock.tcl,
   scripts/check_clock_tree.tcl, scripts/bist_sdf.tcl), the procedure that finds a cell's next threshold voltage
-  stands in both flow/eco.tcl and flow/eco_clock.tcl, and the two dense grids in flow/pdn.tcl repeat one block.
+  stands in both flow/eco.tcl and flow/eco_clock.tcl, the two dense grids in flow/pdn.tcl repeat one block, and
+  flow/route.tcl and flow/eco_route.tcl count the router's violations in the same lines.
 
 ## Building and testing
 
@@ -238,7 +242,7 @@ Other targets:
 | `make model` | the Murphi models of the match rules and the match pipeline (about 3 minutes) |
 | `make reset-x` | four-state reset simulation of the RTL in Icarus, both resets at their minimum length (45 s on commit ade8917) |
 | `make synth floorplan place cts grt route eco final views` | the flow stages, each rebuilt when its inputs' content changes |
-| `make eco` | ECO on the routed database (`eco.odb`, which `make final` reads), with every wire kept: a clock balance by threshold-voltage swaps in the core_clk tree for its skew and insertion targets (`eco_clock.odb`), then swaps for the last clock-slew, slew, setup and hold misses on the extracted parasitics, and a report of its timing in a session of its own |
+| `make eco` | ECO on the routed database: a clock balance by threshold-voltage swaps in the core_clk tree for its skew and insertion targets (`eco_clock.odb`), then swaps for the last clock-slew, slew, setup and hold misses on the extracted parasitics with every wire kept (`eco.odb`), a report of its timing in a session of its own, and a route repair that routes the nets of the detailed route's last violations again (`eco_route.odb`, which `make final` reads) |
 | `make ir-estimate` | static IR estimate on the placed database with the bump sources |
 | `make congestion-map`, `make ir-map` | the congestion map of the global-routed database; IR drop maps from the last sign-off run's voltages |
 | `make own-checks` | scan shift simulation, SLVT share, utilization and clock tree targets on the final database |
