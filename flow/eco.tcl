@@ -302,10 +302,10 @@ puts "eco: [swap_count setup] cells to a faster threshold voltage for setup, [sw
   moved, [swap_count {setup undone}] and [swap_count {setup clock undone}] swaps undone"
 dict for {endpoint slack} $given_up { puts "eco: setup at $endpoint has no faster cell left ([format %.1f $slack] ps)" }
 
-# Hold at FF: on each path under the margin, the cell with the most setup slack goes one threshold voltage slower,
-# a logic cell or else the launching register, then the capturing register, whose hold time differs by threshold
-# voltage, and last the capturing register's clock driver goes one step faster; a swap goes back if its setup
-# slack falls under the room kept, or if the endpoint's hold does not improve
+# Hold at FF, then at SS: on each path under the margin, the cell with the most setup slack goes one threshold
+# voltage slower, a logic cell or else the launching register, then the capturing register, whose hold time
+# differs by threshold voltage, and last the capturing register's clock driver goes one step faster; a swap goes
+# back if its setup slack falls under the room kept, or if the endpoint's hold does not improve
 # A port path has no launching register: scan_in[5] to u_get/g_entry[182].number_q[3]/SI reads +0.2 ps here
 # and -1.4 ps in sign-off, behind three R hold buffers (run 035).
 proc worst_setup_slack {inst} {
@@ -316,66 +316,70 @@ proc worst_setup_slack {inst} {
   }
   return $worst
 }
-proc hold_slack {endpoint} {
-  set ends [find_timing_paths -path_delay min -corner fast -to $endpoint -group_path_count 1 -endpoint_path_count 1]
+# The clock balance moves clocks at SS as well, and left u_counter/c4_word_q[30]/SI at -3.6 ps of hold there
+# while FF read +3.6 ps (run 041), so each corner gets its own pass.
+proc hold_slack {endpoint corner} {
+  set ends [find_timing_paths -path_delay min -corner $corner -to $endpoint -group_path_count 1 -endpoint_path_count 1]
   return [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : 1e6}]
 }
 set given_up [dict create]
-for {set round 0} {$round < 400} {incr round} {
-  set path_end [next_path min fast $hold_margin $given_up]
-  if {$path_end eq ""} break
-  # Read the path before any other timing query, which frees it
-  set endpoint [get_property $path_end endpoint]
-  set before [get_property $path_end slack]
-  set path_pins [lmap point [get_property $path_end points] { get_property $point pin }]
-  set options {}
-  set outputs 0
-  foreach pin $path_pins {
-    if {[get_property $pin direction] ne "output"} continue
-    set inst [eco_inst $pin]
-    incr outputs
-    if {$inst eq "NULL" || [vt_master $inst -1] eq "NULL" || ($outputs > 1 && ![eco_is_logic $inst])} continue
-    set setup_slack [worst_setup_slack $inst]
-    if {$setup_slack > $setup_room} { lappend options [list $inst $setup_slack] }
-  }
-  set options [lsort -real -decreasing -index 1 $options]
-  set capture [eco_inst $endpoint]
-  if {$capture ne "NULL" && [vt_master $capture -1] ne "NULL" && [worst_setup_slack $capture] > $setup_room} {
-    lappend options [list $capture [worst_setup_slack $capture]]
-  }
-  set fixed 0
-  foreach option $options {
-    set inst [lindex $option 0]
-    set from [$inst getMaster]
-    vt_swap $inst [vt_master $inst -1] hold
-    if {[worst_setup_slack $inst] >= $setup_room && [hold_slack $endpoint] > $before} { set fixed 1; break }
-    vt_swap $inst $from undone
-  }
+foreach hold_corner {fast slow} {
+  for {set round 0} {$round < 400} {incr round} {
+    set path_end [next_path min $hold_corner $hold_margin $given_up]
+    if {$path_end eq ""} break
+    # Read the path before any other timing query, which frees it
+    set endpoint [get_property $path_end endpoint]
+    set before [get_property $path_end slack]
+    set path_pins [lmap point [get_property $path_end points] { get_property $point pin }]
+    set options {}
+    set outputs 0
+    foreach pin $path_pins {
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [eco_inst $pin]
+      incr outputs
+      if {$inst eq "NULL" || [vt_master $inst -1] eq "NULL" || ($outputs > 1 && ![eco_is_logic $inst])} continue
+      set setup_slack [worst_setup_slack $inst]
+      if {$setup_slack > $setup_room} { lappend options [list $inst $setup_slack] }
+    }
+    set options [lsort -real -decreasing -index 1 $options]
+    set capture [eco_inst $endpoint]
+    if {$capture ne "NULL" && [vt_master $capture -1] ne "NULL" && [worst_setup_slack $capture] > $setup_room} {
+      lappend options [list $capture [worst_setup_slack $capture]]
+    }
+    set fixed 0
+    foreach option $options {
+      set inst [lindex $option 0]
+      set from [$inst getMaster]
+      vt_swap $inst [vt_master $inst -1] hold
+      if {[worst_setup_slack $inst] >= $setup_room && [hold_slack $endpoint $hold_corner] > $before} { set fixed 1; break }
+      vt_swap $inst $from undone
+    }
 
-  # Last, the capturing register's clock driver one step faster, kept only if every register on its clock net keeps
-  # the setup margin and the hold margin of the paths that it launches
-  if {!$fixed && $capture ne "NULL" && [$capture findITerm CLK] ne "NULL"} {
-    set clock_net [[$capture findITerm CLK] getNet]
-    set driver [expr {$clock_net eq "NULL" ? "NULL" : [$clock_net getFirstOutput]}]
-    if {$driver ne "NULL" && [vt_master [$driver getInst] 1] ne "NULL"} {
-      set driver [$driver getInst]
-      set from [$driver getMaster]
-      vt_swap $driver [vt_master $driver 1] {hold clock}
-      set fixed [expr {[hold_slack $endpoint] > $before}]
-      foreach iterm [$clock_net getITerms] {
-        if {!$fixed} break
-        if {![$iterm isInputSignal]} continue
-        set register [$iterm getInst]
-        if {[worst_setup_slack $register] < $setup_margin || [worst_hold_slack $register] < $hold_margin} { set fixed 0 }
+    # Last, the capturing register's clock driver one step faster, kept only if every register on its clock net keeps
+    # the setup margin and the hold margin of the paths that it launches
+    if {!$fixed && $capture ne "NULL" && [$capture findITerm CLK] ne "NULL"} {
+      set clock_net [[$capture findITerm CLK] getNet]
+      set driver [expr {$clock_net eq "NULL" ? "NULL" : [$clock_net getFirstOutput]}]
+      if {$driver ne "NULL" && [vt_master [$driver getInst] 1] ne "NULL"} {
+        set driver [$driver getInst]
+        set from [$driver getMaster]
+        vt_swap $driver [vt_master $driver 1] {hold clock}
+        set fixed [expr {[hold_slack $endpoint $hold_corner] > $before}]
+        foreach iterm [$clock_net getITerms] {
+          if {!$fixed} break
+          if {![$iterm isInputSignal]} continue
+          set register [$iterm getInst]
+          if {[worst_setup_slack $register] < $setup_margin || [worst_hold_slack $register] < $hold_margin} { set fixed 0 }
+        }
+        if {!$fixed} { vt_swap $driver $from undone }
       }
-      if {!$fixed} { vt_swap $driver $from undone }
+    }
+    if {!$fixed} {
+      dict set given_up [get_full_name $endpoint] $before
     }
   }
-  if {!$fixed} {
-    dict set given_up [get_full_name $endpoint] $before
-  }
+  if {$round == 400} { puts "eco: hold repair at the $hold_corner corner stopped after 400 rounds" }
 }
-if {$round == 400} { puts "eco: hold repair stopped after 400 rounds" }
 puts "eco: [swap_count hold] cells to a slower threshold voltage for hold, [swap_count {hold clock}] clock drivers faster,\
   [swap_count undone] swaps undone"
 dict for {endpoint slack} $given_up { puts "eco: hold at $endpoint has no swap left ([format %.1f $slack] ps)" }

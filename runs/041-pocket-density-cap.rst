@@ -214,6 +214,32 @@ setup at SS). The ports are timed on ``core_clk``, and this report does not prun
 whose ``SE`` is held low. Run 039's sign-off met hold in func mode, and whether it times these two paths on this
 layout is not known until it runs. doc/integration.rst gives the two hold figures as estimates.
 
+ECO stage
+---------
+
+The clock balance (2,297 swaps, 47 min) took core_clk from 118.0 to 63.7 ps of skew at SS on the route SPEF,
+with its sinks between 339.3 and 403.1 ps (run 039: 691 swaps, 93.2 to 54.4 ps, latest 389.3 ps). It ended with
+314 sinks outside its window, the latest behind ``u_get/g_entry[248].u_gate/u_icg``, a clock gate that is SL
+already. The timing ECO then made 69 setup swaps and three clock drivers faster for clock slew. Its hold repair read the
+fast corner alone, so its first run made no hold swap and left ``u_counter/c4_word_q[30]/SI``, a shift path whose
+capturing clock the balance had made later, at -3.6 ps of hold at SS, where sign-off checks hold as well. The hold
+repair of flow/eco.tcl now takes the fast corner and then the slow one, with the same swaps and the same setup
+room. Run again from the clock balance's database, which its content key kept, it made the same 69 setup swaps,
+then took that register from L to R and one clock driver (``clock_match_4022429``) from L to SL:
+
+==============================  ==================  ====================  ====================
+Flow's view, route SPEF         route stage         after clock balance   after ECO
+==============================  ==================  ====================  ====================
+Setup WNS at SS                 -41.4 ps            -41.0 ps              +3.2 ps (TNS 0)
+Hold WNS, both corners          -0.2 ps (FF)        -3.6 ps (SS)          +4.7 ps (FF)
+Hold WNS at SS                  n/a                 -3.6 ps               +10.5 ps
+Slew and capacitance misses     0                   0                     0
+==============================  ==================  ====================  ====================
+
+No setup endpoint was given up. The worst setup endpoints are a clock gate enable in ``u_get``
+(``g_entry[152].u_gate/u_icg_clone1/ENA``, +3.2 ps) and ``u_match/m2_q[21]`` (+3.3 ps), and the worst hold
+endpoint is ``u_counter/c1_wdata_q[5]/SI`` at FF (+4.7 ps). The timing ECO and its report took 5 and 4 minutes.
+
 Route repair
 ------------
 
@@ -232,8 +258,7 @@ and the step runs alone.
 What did not run
 ----------------
 
-The ECO stage had not ended when this record was written: its clock balance read core_clk's sinks at 312.4 to
-430.4 ps at SS on the route SPEF (118.0 ps of skew, run 039: 93.2 ps) before its swaps. The route repair, the GDS,
+The route repair, the GDS,
 the hand-off views, the whole sign-off and the own checks after the GDS have not run on this RTL, and no sign-off
 slack exists yet for the paths between ``core_clk`` and ``cfg_clk``.
 
