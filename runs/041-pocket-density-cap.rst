@@ -240,6 +240,13 @@ No setup endpoint was given up. The worst setup endpoints are a clock gate enabl
 (``g_entry[152].u_gate/u_icg_clone1/ENA``, +3.2 ps) and ``u_match/m2_q[21]`` (+3.3 ps), and the worst hold
 endpoint is ``u_counter/c1_wdata_q[5]/SI`` at FF (+4.7 ps). The timing ECO and its report took 5 and 4 minutes.
 
+.. image:: img/routed_041_eco.png
+   :alt: Signal routing by layer of run 041's ECO database (make layout-views LAYOUT_SOURCE=build/flow/eco.odb
+         LAYOUT_TAG=_041_eco)
+
+.. image:: img/clock_tree_041_eco.png
+   :alt: Clock nets, buffers and gates of run 041's ECO database (the same command)
+
 Route repair
 ------------
 
@@ -252,20 +259,33 @@ again.
 
 One try of the step on ``routed.odb``, beside the ECO stage, showed what it costs: the router prepared every
 instance's pin access and assigned tracks again, then visited every tile in its first pass, at 23.8 GB a tenth in
-and 39.8 GB a fifth in, with no violation found so far. It was stopped there so that the ECO stage would not page,
-and the step runs alone.
+and 39.8 GB a fifth in, with no violation found so far. It was stopped there so that the ECO stage would not page.
+
+The step then ran alone in ``make eco`` on the ECO's database (flow of 879d6c8). Its first pass found violations
+that the route's last report did not list, 7 at 40% of the tiles, 17 at 60% and 27 at 80%, at up to 47.0 GB, and
+17 min 54 s in the router stopped on two scan-enable pins that it could not reach::
+
+    [ERROR DRT-1231] Pin u_match\/u_unexp\/lookup_seq\[22\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_match\/u_unexp\/u_queue\/g_slot\[1\].word_q\[102\]$_DFF_P_/SE does not have access point
+    Error: eco_route.tcl, 32 DRT-1231
+
+Neither register was swapped by the ECO stage, and neither pin's net had its wires taken off. The step wrote no
+database, so ``make final`` cannot run until it is mended. Two causes are open: where the first pass's new
+violations lie (the ECO stage's 2,371 threshold-voltage swaps are the change between the two databases), and why
+the router, rerouting around them, finds no access to pins whose wires it kept.
 
 What did not run
 ----------------
 
-The route repair, the GDS,
-the hand-off views, the whole sign-off and the own checks after the GDS have not run on this RTL, and no sign-off
-slack exists yet for the paths between ``core_clk`` and ``cfg_clk``.
+The route repair did not end, so the GDS, the hand-off views, the whole sign-off and the own checks after the GDS
+have not run on this RTL, and no sign-off slack exists yet for the paths between ``core_clk`` and ``cfg_clk``.
+The clock balance's 63.7 ps and 403.1 ps are the flow's view on the route SPEF, not ``make clock-tree``'s on
+sign-off's extraction.
 
 Next
 ----
 
-The ECO stage and the route repair (``make eco``), ``make final`` and ``make signoff`` with the own checks, in the
-same clean checkout, whose build folder holds every stage up to the detailed route by content key. The route
-stage's -41.4 ps is 5.7 ps better than run 039's -47.1 ps, which its ECO stage recovered to +3.0 ps, but core_clk's
-tree starts the clock balance 24.8 ps wider than run 039's did.
+Mend the route repair: find the first pass's violations on the ECO's database, and take the wires of the nets
+whose pins the router reports without access off as well, then run ``make eco``, ``make final`` and
+``make signoff`` with the own checks in the same clean checkout, whose build folder holds every stage up to the
+timing ECO by content key.

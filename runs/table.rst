@@ -93,5 +93,6 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 041    915bae1            Global route (clean checkout)       +19.7    0        +18.0     0         n/a        34,778
 041    915bae1            Detailed route, stopped in pass 2   n/a      n/a      n/a       n/a       73,687     n/a
 041    05f64d0            Detailed route, flow extraction     -41.4    -0.57    -0.2      0         1          34,778
-041    05f64d0 + work     Clock balance and ECO, route SPEF   +3.2     0        +4.7      n/a       1          34,778
+041    879d6c8            Clock balance and ECO, route SPEF   +3.2     0        +4.7      n/a       1          34,778
+041    879d6c8            Route repair, stopped on DRT-1231   n/a      n/a      n/a       n/a       n/a        34,778
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

@@ -5,7 +5,7 @@ headers against the receives that the host has posted, keeps unmatched RTS as un
 match, and counts get completions against programmed thresholds that fire triggers. It is one flat ASAP7 block
 with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99,000 standard cells.
 
-![Routed block, run 039 (flow of commit 70bcce7 from global route on, final database, not signed off): signal routing by layer and the SRAM macros (make layout-views LAYOUT_TAG=_039)](runs/img/routed_039.png)
+![Routed block, run 041 (flow of commit 879d6c8, the ECO stage's database before its route repair and fill, not signed off): signal routing by layer and the SRAM macros (make layout-views LAYOUT_SOURCE=build/flow/eco.odb LAYOUT_TAG=_041_eco)](runs/img/routed_041_eco.png)
 
 ## Status
 
@@ -22,9 +22,12 @@ the pocket in cells and 921 nets cross the macro (run 040: 998), the global rout
 no slew or capacitance miss. A clean checkout of commit 915bae1 with an empty build folder rebuilt run 041 to
 global route on a new machine with every stage's figures unchanged, and its detailed route (flow of 05f64d0)
 ended after 30 passes with one M3 spacing violation and -41.4 ps of setup and -0.2 ps of hold on its own
-extraction (run 039: -47.1 ps and +1.8 ps). The ECO stage, the route repair that routes the violation's net again,
-the GDS, the whole sign-off and the own checks after the GDS have not run on it, so every signed-off or
-clock-tree figure below is from run 039 or earlier, on the RTL of commit 8708278, and says so.
+extraction (run 039: -47.1 ps and +1.8 ps). The ECO stage (flow of 879d6c8) then read +3.2 ps of setup and
++4.7 ps of hold on the same extraction, with core_clk's skew at 63.7 ps at SS after its clock balance. The route
+repair that routes the violation's net again (commit c9c4624) stopped in its first pass on two scan-enable pins
+that the router could not reach (DRT-1231), so `make final` cannot run until it is mended, and the GDS, the whole
+sign-off and the own checks after the GDS have not run on this RTL. Every signed-off or clock-tree figure below is
+from run 039 or earlier, on the RTL of commit 8708278, and says so.
 
 Run 039 (runs/039-fanout-split-clock-moves.rst) is the last routed layout. Its sign-off met setup (+3.0 ps at SS),
 hold (+2.8 ps at FF) and every slew and capacitance limit in every mode and corner, and 23 other checks had passed
@@ -105,15 +108,17 @@ CI. The flow from synthesis to the GDS and the hand-off views was built from an 
 Open, each listed in signoff/pending where it is a miss:
 
 - the layout of this RTL: run 041 reaches global route without overflow at +19.7 ps of setup and +18.0 ps of
-  hold (flow's view) and repeats from a clean checkout, and its detailed route leaves one M3 spacing violation
-  with -41.4 ps of setup and -0.2 ps of hold on the route SPEF; the ECO stage, the route repair, the GDS, the
-  whole sign-off and the own checks after the GDS (scan shift simulation, SLVT share and clock tree) have not run
-  on it;
+  hold (flow's view) and repeats from a clean checkout, its detailed route leaves one M3 spacing violation, and
+  its ECO stage reads +3.2 ps of setup and +4.7 ps of hold on the route SPEF; the route repair that `make eco`
+  ends with stops on two pins without access (DRT-1231) after its first pass found up to 27 violations that the
+  route had not listed, so `make final` fails, and the GDS, the whole sign-off and the own checks after the GDS
+  (scan shift simulation, SLVT share and clock tree) have not run on it;
 - the allowed skew between the `core_clk` and `cfg_clk` pins, which the constraints hold at 25 ps in either
   direction (doc/integration.rst), has no sign-off slack of this RTL to confirm it yet; on run 041's global
   route the register paths between the clocks keep +18.5 ps and +23.3 ps of hold at FF beyond it;
 - the core_clk skew: 54.4 ps at SS on run 039's sign-off SPEF against 50 (best 53.7 ps in run 037; insertion met
-  at 389.3 ps), on the earlier RTL;
+  at 389.3 ps), on the earlier RTL; on run 041's route SPEF the ECO stage's clock balance ends at 63.7 ps, with the
+  latest sink at 403.1 ps against 400;
 - the starting utilization, 55.74% against 54% within one point, which CI reports as a listed miss on its own.
 
 The routed wires still cost setup against global route: 59.1 ps in run 037, 84 ps in release 1.0. Run 029 traces that to the global router's
@@ -242,7 +247,7 @@ Other targets:
 | `make model` | the Murphi models of the match rules and the match pipeline (about 3 minutes) |
 | `make reset-x` | four-state reset simulation of the RTL in Icarus, both resets at their minimum length (45 s on commit ade8917) |
 | `make synth floorplan place cts grt route eco final views` | the flow stages, each rebuilt when its inputs' content changes |
-| `make eco` | ECO on the routed database: a clock balance by threshold-voltage swaps in the core_clk tree for its skew and insertion targets (`eco_clock.odb`), then swaps for the last clock-slew, slew, setup and hold misses on the extracted parasitics with every wire kept (`eco.odb`), a report of its timing in a session of its own, and a route repair that routes the nets of the detailed route's last violations again (`eco_route.odb`, which `make final` reads) |
+| `make eco` | ECO on the routed database: a clock balance by threshold-voltage swaps in the core_clk tree for its skew and insertion targets (`eco_clock.odb`), then swaps for the last clock-slew, slew, setup and hold misses (hold at FF, then at SS) on the extracted parasitics with every wire kept (`eco.odb`), a report of its timing in a session of its own, and a route repair that routes the nets of the detailed route's last violations again (`eco_route.odb`, which `make final` reads) |
 | `make ir-estimate` | static IR estimate on the placed database with the bump sources |
 | `make congestion-map`, `make ir-map` | the congestion map of the global-routed database; IR drop maps from the last sign-off run's voltages |
 | `make own-checks` | scan shift simulation, SLVT share, utilization and clock tree targets on the final database |
