@@ -271,8 +271,9 @@ that the route's last report did not list, 7 at 40% of the tiles, 17 at 60% and 
 
 Neither register was swapped by the ECO stage, and neither pin's net had its wires taken off. The step wrote no
 database, so ``make final`` cannot run until it is mended. Two causes are open: where the first pass's new
-violations lie (the ECO stage's 2,371 threshold-voltage swaps are the change between the two databases), and why
-the router, rerouting around them, finds no access to pins whose wires it kept.
+violations lie, and why the router, rerouting around them, finds no access to pins whose wires it kept. The ECO
+stage's 2,371 threshold-voltage swaps are the only change between the two databases, and they move no metal: the
+kit's LEF views of a cell in L, R and SL differ only in their implant layers (BUFx4f compared).
 
 What did not run
 ----------------
