@@ -273,7 +273,8 @@ Neither register was swapped by the ECO stage, and neither pin's net had its wir
 database, so ``make final`` cannot run until it is mended. Two causes are open: where the first pass's new
 violations lie, and why the router, rerouting around them, finds no access to pins whose wires it kept. The ECO
 stage's 2,371 threshold-voltage swaps are the only change between the two databases, and they move no metal: the
-kit's LEF views of a cell in L, R and SL differ only in their implant layers (BUFx4f compared).
+kit's LEF views of a cell in L, R and SL differ only in their implant layers (compared for BUFx4f, BUFx16f, ICGx4, SDFHx1
+and XNOR2x2).
 
 What did not run
 ----------------
