@@ -113,18 +113,21 @@ $(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/eco_clock.odb flow/setup.tcl flow/eco.tcl f
 	$(call content_key)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.key
+	rm -f $(FLOW_BUILD)/eco_route.pins
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
 	$(OPENROAD_RUN) -log $(FLOW_BUILD)/eco_report.log flow/eco_report.tcl
 
-# Route repair: the nets in the detailed route's last violations routed again on the ECO's database
+# Route repair: the nets in the detailed route's last violations routed again on the ECO's database, and those of
+# any pin on which an attempt stops without access point (flow/eco_route.sh)
 $(FLOW_BUILD)/route_drc.rpt: $(FLOW_BUILD)/routed.odb
 	touch -a $@
 
-$(FLOW_BUILD)/eco_route.key: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/route_drc.rpt flow/setup.tcl flow/eco_route.tcl FORCE
+$(FLOW_BUILD)/eco_route.key: $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/route_drc.rpt flow/setup.tcl flow/eco_route.tcl \
+    flow/eco_route.sh FORCE
 	$(call content_key)
 
 $(FLOW_BUILD)/eco_route.odb: $(FLOW_BUILD)/eco_route.key
-	$(OPENROAD_RUN) -log $(FLOW_BUILD)/eco_route.log flow/eco_route.tcl
+	OPENROAD_RUN='$(OPENROAD_RUN)' flow/eco_route.sh
 
 # Fill, final database, DEF, netlist and GDS
 $(FLOW_BUILD)/final.key: $(FLOW_BUILD)/eco_route.odb flow/setup.tcl flow/finish.tcl FORCE
