@@ -39,10 +39,11 @@ The block times the paths between the two clocks as synchronous, with one core p
 Its functional and BIST constraints allow 25 ps of skew between the rising edges at the ``core_clk`` and ``cfg_clk``
 pins in either direction, as an inter-clock uncertainty added to the common one (63 ps for setup and 33 ps for
 hold). Your tree must deliver the two clocks to the pins within that skew. With ``cfg_clk`` late, the hold checks
-from ``core_clk`` to ``cfg_clk`` bind, and with ``cfg_clk`` early, those from ``cfg_clk`` to ``core_clk``. On the
-global-routed database of run 041, with the global router's wire estimate, they keep +18.5 ps and +23.3 ps at FF
-beyond the budget, and the setup checks over 380 ps at SS. Sign-off has not yet timed this RTL's layout, so these
-are estimates. These paths lie inside the block and are
+from ``core_clk`` to ``cfg_clk`` bind, and with ``cfg_clk`` early, those from ``cfg_clk`` to ``core_clk``. On run
+041's final database, with sign-off's extracted parasitics and the functional constraints in one session for each
+corner, they keep +24.5 ps (``core_clk`` to ``cfg_clk``) and +13.1 ps (``cfg_clk`` to ``core_clk``) of hold at FF
+beyond the budget, +67.2 ps and +87.6 ps at SS, and the setup checks at SS keep +631.9 ps and +401.4 ps. These
+paths lie inside the block and are
 not in the Liberty models, so a skew between the two pins comes off their slack without showing in your timing
 run. The Liberty models contain the insertion delay of the block's own trees in their arcs, so you add no latency
 for them.
@@ -133,7 +134,7 @@ triggers on the east edge (triggers to the south), and AXI4-Lite, clocks, resets
 edge. The south edge has no pins. Signal pins are on M4 (west and east) and M5 (north), and no signal uses M8
 or M9.
 
-.. list-table:: Signal pins by edge (``make views``, release 1.0: run 028 database)
+.. list-table:: Signal pins by edge (``make views``, run 041 database)
    :header-rows: 1
 
    * - Edge
@@ -168,7 +169,7 @@ The block has one supply pair, VDD and VSS. It contains the top's M8 and M9 grid
 a pitch of 8 um for each net, with VDD and VSS alternating every 4 um (M8 horizontal, M9 vertical). The LEF
 gives these straps as the supply pins, on both layers.
 
-.. list-table:: Supply straps in the LEF (``make views``, release 1.0: run 028 database)
+.. list-table:: Supply straps in the LEF (``make views``, run 041 database)
    :header-rows: 1
 
    * - Net
@@ -201,9 +202,9 @@ from the grid, and sign-off feeds the grid there. The pad size and the bump posi
 must confirm. With a single source point a bump, the drop in M8 and M9 would be about three times as high
 (12.9 against 3.8 mV, estimate in the specification).
 
-In the sign-off of release 1.0 (run 028) the block's worst drop is 2.30% on VDD (16.1 mV) and 2.08% on VSS at the virus power,
-at the supply pins of the two register-file macros, within its 2.4% share, and 2.87% and 2.60% at 1.25 times that
-power by linear scaling. Power on the virus workload at TT is 129.3 mW, 86.2 mW of it in the macros. The IR
+In the sign-off of run 041 the block's worst drop is 2.33% on VDD (16.3 mV) and 2.09% on VSS at the virus power,
+at the supply pins of the two register-file macros, within its 2.4% share, and 2.91% and 2.62% at 1.25 times that
+power by linear scaling. Power on the virus workload at TT is 131.3 mW, 86.2 mW of it in the macros. The IR
 report in doc/ir_report.rst gives both rails' maps and worst instances.
 
 Scan
@@ -221,8 +222,8 @@ Scan
    * - ``scan_in[31:0]``, ``scan_out[31:0]``
      - 32 chains, each within one clock tree and with no lockup latch
 
-Chains 0 to 30 are on the ``core_clk`` tree and hold 665 or 666 flops, and chain 31 is on the ``cfg_clk`` tree
-with 165 flops (``make scan-sim`` on the release 1.0 netlist, run 028; 640 or 641 before the RTL change). Every flop except the six reset synchronizer flops is
+Chains 0 to 30 are on the ``core_clk`` tree and hold 676 or 677 flops, and chain 31 is on the ``cfg_clk`` tree
+with 165 flops, 21,124 in all (``make scan-sim`` on the run 041 netlist). Every flop except the six reset synchronizer flops is
 on a chain. The chains are stitched in layout, so the pattern generator must take the order and length of each
 chain from the final netlist, in which scripts/scan_chains.py traces them from ``scan_out`` back to
 ``scan_in``. Each ASAP7 scan flop has only an inverted output, which inverts the data once per flop, so a chain
@@ -233,13 +234,13 @@ Shift and capture as follows:
 
 1. Hold ``test_mode`` at 1, and ``core_rst_n`` and ``cfg_rst_n`` at 1 (released), for the whole test.
 2. Set ``scan_en`` to 1 and pulse ``scan_clk`` on both clock pins at most every 10 ns, once for each flop of the
-   longest chain (666).
+   longest chain (677).
 3. Set ``scan_en`` to 0 and give one capture pulse.
 4. Set ``scan_en`` to 1 and shift the response out while you shift the next pattern in.
 
 The scan_shift budget of 4.0 ns applies here. ``scan_in`` and ``scan_en`` must reach their pins within 4.0 ns
 after the ``scan_clk`` edge, and your capture of ``scan_out`` may take 4.0 ns before the next edge. Shifting on
-the final netlist passes in Verilator (``make scan-sim``, 922 cycles on the release 1.0 netlist, run 028). The capture pulse and the reset
+the final netlist passes in Verilator (``make scan-sim``, 933 cycles on the run 041 netlist). The capture pulse and the reset
 pins' direct action in ``test_mode`` are timed in the scan_shift mode but have not been simulated.
 
 Memory BIST
@@ -305,9 +306,9 @@ ones.
 The run prints one line for each memory and a summary line that begins with ``BIST-SIM PASS`` or ``BIST-SIM
 FAIL``. It exits non-zero on any failure, and also when no verdict comes within 12,000 core cycles or within
 ``BIST_TIMEOUT`` seconds (1,800 by default). ``BIST_BUILD`` sets the work folder, build/bist by default. On the
-netlist of release 1.0 (run 028, commit c1b513c) every memory passes, BIST ends about 2,600 core cycles after
-its start, and scripts/bist_sim.sh took 160 s on this machine, of which the compilation took 12 s (130 to 180 s on
-run 019's netlist).
+netlist of run 041 every memory passes, BIST ends about 2,600 core cycles after its start, and
+scripts/bist_sim.sh took 212 s on this machine, of which the compilation took 17 s (160 s on release 1.0's
+netlist, run 028).
 
 The simulation has zero delay and reads no SDF, so it checks the BIST logic and its connections in the netlist,
 but not their timing. Timing in the mbist mode rests on sign-off's STA alone. ``make bist-sdf``
@@ -512,10 +513,16 @@ final netlist).
 What is not signed off
 ----------------------
 
-Release 1.0 (run 028, commit c1b513c) has not passed sign-off. Its sign-off ends in SIGNOFF OPEN: setup at SS
-misses by 111.7 ps on 1,604 endpoints in func and mbist, hold at FF by 8.2 ps on 23 endpoints in every mode,
-170 register clock pins have up to 78.4 ps of clock slew at TT against 60, and 532 pins miss the slew limit at
-SS. The clock trees miss the specification's skew and insertion targets (core_clk 118.9 and 464.3 ps at SS against
-50 and 400). signoff/pending lists each with its figure, attempts and cause, and README.md gives the state of the
-design. Treat every timing figure of the views as that of a block still in closure: the Liberty models carry the
-slow paths as they are, and a top-level timing run sees the misses inside the block only through the ports.
+The views that ``make views`` builds at this commit are those of run 041, whose final database comes from the flow
+of commit dc3cce3. Its whole sign-off ends in SIGNOFF PASS: setup is met by +3.1 ps at SS and hold by +7.6 ps at
+FF in every mode, every slew and capacitance limit is met, and DRC, LVS, the routing check and IR pass. Two
+targets of the specification that sign-off does not measure are missed, and signoff/pending lists them with their
+figures and causes:
+
+- the ``core_clk`` tree at SS, on sign-off's parasitics (``make clock-tree``): 63.6 ps of skew against 50 and its
+  latest register at 403.1 ps against 400 (``cfg_clk``: 20.5 ps and 380.0 ps). The Liberty models carry the
+  trees as built;
+- the starting utilization, 55.74% against 54% within one point.
+
+Release 1.0 (run 028, commit c1b513c) did not pass sign-off: its sign-off ended in SIGNOFF OPEN, with setup at SS
+missed by 111.7 ps and hold at FF by 8.2 ps. README.md gives the state of the design.

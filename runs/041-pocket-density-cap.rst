@@ -270,24 +270,125 @@ that the route's last report did not list, 7 at 40% of the tiles, 17 at 60% and 
     Error: eco_route.tcl, 32 DRT-1231
 
 Neither register was swapped by the ECO stage, and neither pin's net had its wires taken off. The step wrote no
-database, so ``make final`` cannot run until it is mended. Two causes are open: where the first pass's new
-violations lie, and why the router, rerouting around them, finds no access to pins whose wires it kept. The ECO
-stage's 2,371 threshold-voltage swaps are the only change between the two databases, and they move no metal: the
-kit's LEF views of a cell in L, R and SL differ only in their implant layers (compared for BUFx4f, BUFx16f, ICGx4, SDFHx1
-and XNOR2x2).
+database. The ECO stage's 2,371 threshold-voltage swaps are the only change between the two databases, and they
+move no metal: the kit's LEF views of a cell in L, R and SL differ only in their implant layers (compared for
+BUFx4f, BUFx16f, ICGx4, SDFHx1 and XNOR2x2).
 
-What did not run
-----------------
+The mend (commit dc3cce3) takes the wires of those pins' nets off as well. flow/eco_route.sh runs the step, and
+where an attempt stops on DRT-1231 it adds the pins that the log names to ``build/flow/eco_route.pins`` and runs
+it again, three attempts at most; it fails where an attempt stops for another reason or on pins already listed.
+The list belongs to the ECO's database, and the ``eco.odb`` rule deletes it. In this build folder the first
+attempt was the failed run above, on the same ``eco.odb`` and route report: its two pins were copied from its log
+into the list, and ``make eco`` then ran the second attempt alone. It took the wires of three nets off,
+``net24710`` and the two scan-enable nets of those pins (``net34474`` with 19 pins and ``net34430`` with 21):
 
-The route repair did not end, so the GDS, the hand-off views, the whole sign-off and the own checks after the GDS
-have not run on this RTL, and no sign-off slack exists yet for the paths between ``core_clk`` and ``cfg_clk``.
-The clock balance's 63.7 ps and 403.1 ps are the flow's view on the route SPEF, not ``make clock-tree``'s on
-sign-off's extraction.
+===============================  ===============  =======================================
+Pass                             Violations       Time, peak memory
+===============================  ===============  =======================================
+Pin access, track assignment     n/a              4 min 31 s
+First (every tile)               61               21 min 1 s, 47.8 GB
+Second (every tile)              35               22 min 22 s
+Third                            27               49 s
+Fourth and fifth (guides)        5, 5             2 min 25 s, 1 min 44 s
+Sixth (stubborn tiles)           0                3 min 15 s
+===============================  ===============  =======================================
 
-Next
-----
+It ended with no violation after 51 min 38 s of routing at a 47.8 GB peak, with up to 12 GB in swap, and wrote
+``eco_route.odb``. The first pass's 61 violations were M1 and M2 metal spacing (10 and 17), shorts on M2, V2 and M3
+(5, 1 and 6), end-of-line keep-outs on M2 to M4 (11), end-of-line spacing on M3 and M4 (3), M3 spacing (3) and
+five rechecks. Where they lay was not read out before the later passes cleared them; why the router finds
+violations around three rerouted nets in tiles across the block is still open. ``make final`` then wrote the
+fill, DEF, netlist and GDS in 1 min 30 s.
 
-Mend the route repair: find the first pass's violations on the ECO's database, and take the wires of the nets
-whose pins the router reports without access off as well, then run ``make eco``, ``make final`` and
-``make signoff`` with the own checks in the same clean checkout, whose build folder holds every stage up to the
-timing ECO by content key.
+Sign-off
+--------
+
+``make final`` wrote the final database and GDS from ``eco_route.odb``, and ``make signoff`` in the same clean
+checkout ran the hand-off views beside the whole sign-off (``signoff run -j 12 --record``), then the own checks
+and the four-state reset simulation. Sign-off ended after 7,052 s::
+
+   PASS  size, structure, design, placement, equiv, grid, crossings, coverage, bench, gatesim, drc, mutants,
+         macros, lvs, power, rtl, parasitics, electrical, slack (66 of 66), corners, ir, exceptions, clocks,
+         constrained, sdc, routing (5 of 5, no router marker), goals
+   N/A   frozen, rebuilt, lock (no locked limits beside the clone), antenna, levels, faults, record
+   figures: ... power_mw=131.26 period_ns=1.25 setup_slack_ns=0.003148 hold_slack_ns=0.007631 ...
+   SIGNOFF PASS waitara_rme: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check, run alone on the same commit's limits in the main checkout beside the locked ones
+(``signoff run --only lock``, an ``--out`` of its own), passed 2 of 2 items. Its timing reports
+(``timing/MODE/CORNER``), worst slack:
+
+============  ==========  ==========  ==========  ==========  ==========  ==========
+Mode          Setup SS    Setup TT    Setup FF    Hold SS     Hold TT     Hold FF
+============  ==========  ==========  ==========  ==========  ==========  ==========
+func, mbist   +3.1 ps     +166.5 ps   +245.1 ps   +14.0 ps    +14.4 ps    +7.6 ps
+scan_shift    +1,418.6    +1,569.8    +1,657.2    +14.8 ps    +15.1 ps    +7.6 ps
+============  ==========  ==========  ==========  ==========  ==========  ==========
+
+The worst setup path runs from ``u_match/u_unexp/m6_bank_q`` to the clock gate enable
+``u_get/g_entry[152].u_gate/u_icg_clone1/ENA`` (+3.1 ps), the next from ``u_rts_in/m_tdata[30]`` to
+``u_match/m2_q[21]`` (+3.2 ps), as in the ECO stage's view on the route SPEF (+3.2 and +3.3 ps). The worst hold
+path at FF runs from ``u_get/g_entry[105].number_q[3]`` to ``u_get/g_entry[38].number_q[4]`` (+7.6 ps), and at SS
+and TT from ``scan_in[4]`` and ``scan_in[26]`` to shift inputs in ``u_counter``. IR drop is 2.33% on VDD
+(16.3 mV) and 2.09% on VSS, against 2.4%, at the macro supply pins of ``u_counter`` (doc/ir_report.rst, written by
+``make ir-report IR_RUN=041 IR_COMMIT=dc3cce3``); power on the virus workload at TT is 131.3 mW.
+
+.. image:: img/ir_vdd_041.png
+   :alt: VDD drop of run 041's sign-off (make ir-map IR_TAG=_041)
+
+The own checks and the reset simulation after it:
+
+============================  ===========================================================================
+Check                         Result
+============================  ===========================================================================
+scan-sim                      PASS: 32 chains shifted 933 cycles (31 chains of 676 or 677 flops on
+                              ``core_clk``, 165 flops on ``cfg_clk``, 21,124 scan flops, six without scan)
+slvt-share                    PASS: 7.02% of 131,665 standard cells
+utilization                   FAIL, listed: 55.74% against 54% within one point
+clock-tree, SS                FAIL, listed: core_clk skew 63.6 ps and latest register at 403.1 ps against
+                              50 and 400 ps; cfg_clk 20.5 ps and 380.0 ps; mean difference 1.7 ps
+clock-tree, FF                core_clk skew 57.3 ps, cfg_clk 10.2 ps (the targets are at SS)
+reset-x                       PASS: both resets at 3 cycles of their clocks, 264 core cycles checked
+============================  ===========================================================================
+
+The clock balance's 63.7 ps and 403.1 ps on the route SPEF read 63.6 ps and 403.1 ps on sign-off's. Run 039 read
+54.4 ps and 389.3 ps: this RTL's tree came out of the ECO stage's clock balance with 314 sinks outside its
+window, the latest behind a clock gate that is SL already. After sign-off, ``make check-views`` passed (969 ports
+agree in the netlist, LEF, three Liberty models, SPEF, pin order and pin table, and the three mode SDCs stand
+alone), and ``make bist-sim`` on the final netlist passed: 14 of 14 memories pass March C- at zero delay, BIST ends
+about 2,600 core cycles after its start, in 212 s.
+
+Paths between the two clocks on sign-off's parasitics
+-------------------------------------------------------
+
+The register paths between ``core_clk`` and ``cfg_clk`` timed as in the estimate above, on the final database with
+sign-off's SS and FF SPEF and the functional constraints, one corner a session (the clock-tree script's reading of
+the kit's views, then ``read_sdc constraints/waitara_rme_func.sdc`` and ``report_checks`` from one clock's register
+clock pins to the other's data and asynchronous pins). The slack includes the 25 ps pin skew budget:
+
+=============================  ===============  ===============  ========================
+Direction                      Hold at FF       Hold at SS       Setup at SS
+=============================  ===============  ===============  ========================
+``core_clk`` to ``cfg_clk``    +24.5 ps         +67.2 ps         +631.9 ps
+``cfg_clk`` to ``core_clk``    +13.1 ps         +87.6 ps         +401.4 ps
+=============================  ===============  ===============  ========================
+
+The worst hold endpoints are ``u_cfg/core_busy_q`` (from ``u_regs/core_busy``) and ``u_regs/epoch_q``.
+doc/integration.rst gives these figures in place of the global-route estimate. Of the two shift-chain port paths
+that the estimate listed, sign-off's func mode times ``scan_in[31]`` to ``u_cfg/req_address[2]`` with +265.2 ps of
+setup at SS, its worst in the ``cfg_clk`` group, and the five worst hold paths of that group at FF, from +16.5 ps,
+do not include it; ``scan_out[31]`` is in none of the func reports' worst paths.
+
+.. image:: img/routed_041_final.png
+   :alt: Signal routing by layer of run 041's final database (make layout-views LAYOUT_TAG=_041_final)
+
+.. image:: img/clock_tree_041_final.png
+   :alt: Clock nets, buffers and gates of run 041's final database (the same command)
+
+What is left
+------------
+
+The core_clk tree's skew and insertion targets and the starting utilization, both listed in signoff/pending.
+``make`` from an empty build folder would now run the route repair twice, since its first attempt stops on the
+same two pins: in this build folder that first attempt was the earlier failed run, whose pins were copied into
+the list. The router's new violations in its first pass were not located.

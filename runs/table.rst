@@ -95,4 +95,6 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 041    05f64d0            Detailed route, flow extraction     -41.4    -0.57    -0.2      0         1          34,778
 041    879d6c8            Clock balance and ECO, route SPEF   +3.2     0        +4.7      n/a       1          34,778
 041    879d6c8            Route repair, stopped on DRT-1231   n/a      n/a      n/a       n/a       n/a        34,778
+041    dc3cce3            Route repair (eco_route.odb)        n/a      n/a      n/a       n/a       0          34,778
+041    dc3cce3            Sign-off, whole (SIGNOFF PASS)      +3.1     0        +7.6      n/a       0          34,778
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

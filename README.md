@@ -5,31 +5,35 @@ headers against the receives that the host has posted, keeps unmatched RTS as un
 match, and counts get completions against programmed thresholds that fire triggers. It is one flat ASAP7 block
 with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99,000 standard cells.
 
-![Routed block, run 041 (flow of commit 879d6c8, the ECO stage's database before its route repair and fill, not signed off): signal routing by layer and the SRAM macros (make layout-views LAYOUT_SOURCE=build/flow/eco.odb LAYOUT_TAG=_041_eco)](runs/img/routed_041_eco.png)
+![Routed block, run 041 (final database of the flow at commit dc3cce3, SIGNOFF PASS): signal routing by layer and the SRAM macros (make layout-views LAYOUT_TAG=_041_final)](runs/img/routed_041_final.png)
 
 ## Status
 
-The design is **not signed off**. This file's text comes from the commit that lands run 041's detailed route, and
-each figure names the run and commit that made it. This commit's RTL carries four mends made after freeze (below), and
-its constraints derate the macros' setup and hold times and budget the skew between the two clock pins. Run 040
-(runs/040-rtl-mends-global-route.rst) took it through the flow in a clean checkout of commit 75a3dd7 with an empty
-build folder, and its global route ended with 102 overflows over posted bank 0's macro. The cause was the
-placement: that macro's pins face east, and the new logic put 42.7% of the pocket west of it in cells, whose wires
-cross the macro on M6. Run 041 (runs/041-pocket-density-cap.rst) caps the cell density in that pocket during global
-placement (commit 3bbf499) and takes the same RTL and constraints from placement on. Placement now holds 24.4% of
-the pocket in cells and 921 nets cross the macro (run 040: 998), the global route converges without overflow at
-2,038,158 um of wire, and after the grt stage's repair the flow reads +19.7 ps of setup and +18.0 ps of hold with
-no slew or capacitance miss. A clean checkout of commit 915bae1 with an empty build folder rebuilt run 041 to
-global route on a new machine with every stage's figures unchanged, and its detailed route (flow of 05f64d0)
-ended after 30 passes with one M3 spacing violation and -41.4 ps of setup and -0.2 ps of hold on its own
-extraction (run 039: -47.1 ps and +1.8 ps). The ECO stage (flow of 879d6c8) then read +3.2 ps of setup and
-+4.7 ps of hold on the same extraction, with core_clk's skew at 63.7 ps at SS after its clock balance. The route
-repair that routes the violation's net again (commit c9c4624) stopped in its first pass on two scan-enable pins
-that the router could not reach (DRT-1231), so `make final` cannot run until it is mended, and the GDS, the whole
-sign-off and the own checks after the GDS have not run on this RTL. Every signed-off or clock-tree figure below is
-from run 039 or earlier, on the RTL of commit 8708278, and says so.
+The whole sign-off of run 041 ends in **SIGNOFF PASS**, and two of the specification's targets that sign-off
+does not measure are missed: the core_clk tree's skew and insertion delay, and the starting utilization
+(signoff/pending). This file's text comes from the commit that lands run 041's sign-off, and each figure names
+the run and commit that made it.
 
-Run 039 (runs/039-fanout-split-clock-moves.rst) is the last routed layout. Its sign-off met setup (+3.0 ps at SS),
+This commit's RTL carries four mends made after freeze (below), and its constraints derate the macros' setup and
+hold times and budget the skew between the two clock pins. Run 041 (runs/041-pocket-density-cap.rst) is its
+layout: a clean checkout of commit 915bae1 with an empty build folder, taken from synthesis to global route with
+the flow of 915bae1, whose placement caps the cell density west of posted bank 0 (commit 3bbf499, after run 040's
+global route ended with 102 overflows over that macro). The stages after it ran in the same checkout by content
+key, with the flow of 05f64d0 for the detailed route (30 passes, one M3 spacing violation, -41.4 ps of setup on
+its own extraction), 879d6c8 for the ECO stage (clock balance and threshold-voltage swaps: +3.2 ps of setup and
++4.7 ps of hold on the route SPEF), and dc3cce3 for the route repair, which routes the violation's net again and,
+where the router stops on a pin without access point (DRT-1231), the nets of those pins too; it ended with no
+violation. `make signoff` then gave:
+
+- sign-off: SIGNOFF PASS, 27 checks passed (lock passed alone in the main checkout), setup +3.1 ps at SS and
+  hold +7.6 ps at FF in every mode, no slew or capacitance miss, DRC, LVS and the routing check clean, IR 2.33% on
+  VDD and 2.09% on VSS against 2.4%;
+- own checks: scan shift through all 32 chains, SLVT share (7.02%) and the four-state reset simulation pass; the
+  clock tree misses at SS (core_clk skew 63.6 ps against 50, latest register 403.1 ps against 400), and the
+  starting utilization is 55.74% against 54% within one point;
+- `make check-views` passed on the hand-off views.
+
+Run 039 (runs/039-fanout-split-clock-moves.rst) is the last routed layout of the RTL before the four mends. Its sign-off met setup (+3.0 ps at SS),
 hold (+2.8 ps at FF) and every slew and capacitance limit in every mode and corner, and 23 other checks had passed
 when its record was written, LVS, DRC, clocks and IR (2.30% on VDD) among them. Its routing check, its verdict and
 three of its own checks did not end, and it took synthesis to the tree from run 038's build folder by content key.
@@ -41,7 +45,8 @@ and a row in runs/table.rst, brought the flow to the figures of run 039: layer c
 extraction (runs 029 and 030), resistance-aware global routing (run 033), repair margins at global route
 (run 034), an ECO stage of threshold-voltage swaps that keeps every wire (run 035), a keep-out at the
 `u_pg_wide` pin edge that cleared the router's violations and a clock balance by swaps in the tree (runs 036 and
-037), and nets of many loads split before the global route with clock moves in the ECO (runs 038 and 039).
+037), nets of many loads split before the global route with clock moves in the ECO (runs 038 and 039), and for this
+RTL a cap on the cell density west of posted bank 0 in placement and a route repair after the ECO (run 041).
 
 ## RTL freeze
 
@@ -77,22 +82,22 @@ starting utilization on the frozen outline rises to 55.74%.
 | Match operations per cycle, sustained | 100% | 100% (`FIGURE match_ops_pct`) | bench `+test=workload +mix=virus`, commit 4d56a0e |
 | Completions per cycle, sustained | 100% | 100% (`FIGURE cpl_ops_pct`) | bench `+test=workload +mix=virus`, commit 4d56a0e |
 | RTS in to get request out, uncontended | at most 10 cycles | 8 cycles | bench `+test=latency`, commit 4d56a0e |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 (86.7% and 100%) | signoff mutants on the testbench of the commit that lands run 040's record |
-| Coverage, lines and branches | 90% each | 100% and 99.54% (646 of 649) | signoff coverage, same run |
-| Setup, every mode, with OCV | 0 ps | run 039 sign-off: +3.0 ps at SS in func and mbist, +187.3 ps at TT, +261.8 ps at FF, scan_shift +1,349.9 ps; the route stage read -47.1 ps before the ECO; run 037: +3.9 ps | run 039 (flow of 70bcce7 from global route on) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 (86.7% and 100%) | signoff mutants in run 041's `make signoff` (commit dc3cce3); the same on the testbench of the commit that lands run 040's record |
+| Coverage, lines and branches | 90% each | 100% and 99.54% (646 of 649) | signoff coverage, same runs |
+| Setup, every mode, with OCV | 0 ps | run 041 sign-off: +3.1 ps at SS in func and mbist, +166.5 ps at TT, +245.1 ps at FF, scan_shift +1,418.6 ps; the route stage read -41.4 ps before the ECO; run 039 (earlier RTL): +3.0 ps | run 041 (final database of the flow at dc3cce3) |
 | Setup, release 1.0 | 0 ps | sign-off: -111.7 ps at SS in func and mbist (1,604 endpoints, 30.36 ns), +136.4 ps at TT, +228.6 ps at FF, scan_shift met; the flow's extraction after routing reads the same; -27.9 ps at global route | run 028 (c1b513c) |
-| Hold, every mode | 0 ps | run 039 sign-off: +2.8 ps at FF in func and mbist, +3.3 ps in scan_shift, +12.0 ps at SS, +6.6 ps at TT; run 037: +4.4 ps at FF | run 039 (70bcce7) |
+| Hold, every mode | 0 ps | run 041 sign-off: +7.6 ps at FF in every mode, +14.0 ps at SS and +14.4 ps at TT in func and mbist, +14.8 and +15.1 ps in scan_shift; run 039 (earlier RTL): +2.8 ps at FF | run 041 (dc3cce3) |
 | Hold, release 1.0 | 0 ps | sign-off: -8.2 ps at FF in every mode (23 endpoints in func), +10.5 ps at SS, +5.1 ps at TT; removal met; 11,837 hold buffers from the cts stage and 606 from global route | run 028 (c1b513c) |
-| Clock skew, each tree, SS | at most 50 ps | run 039 on sign-off's SPEF, after the ECO stage's clock balance: core_clk 54.4 ps, cfg_clk 23.7 ps (the tree alone: 93.2 ps on the route SPEF); best run 037: 53.7 ps; release 1.0: 118.9 ps | run 039, scripts/check_clock_tree.sh |
+| Clock skew, each tree, SS | at most 50 ps | run 041 on sign-off's SPEF, after the ECO stage's clock balance: core_clk 63.6 ps (missed, listed), cfg_clk 20.5 ps (the tree alone: 118.0 ps on the route SPEF); run 039 (earlier RTL): 54.4 ps; best run 037: 53.7 ps; release 1.0: 118.9 ps | run 041, make signoff's clock-tree (scripts/check_clock_tree.sh) |
 | Clock skew, release 1.0 | at most 50 ps | core_clk 118.9 ps, cfg_clk 25.0 ps (sign-off SPEF); run 019: 230.8 ps | run 028, `make clock-tree` |
-| Insertion delay, SS | at most 400 ps | run 039 on sign-off's SPEF: core_clk 389.3 ps, cfg_clk 387.1 ps, met; run 037: 389.7 ps; release 1.0: 464.3 ps | run 039, scripts/check_clock_tree.sh |
+| Insertion delay, SS | at most 400 ps | run 041 on sign-off's SPEF: core_clk 403.1 ps (missed, listed), cfg_clk 380.0 ps; run 039 (earlier RTL): 389.3 ps, met; release 1.0: 464.3 ps | run 041, make signoff's clock-tree |
 | Insertion delay, release 1.0 | at most 400 ps | core_clk 464.3 ps, cfg_clk 364.9 ps (sign-off SPEF); run 019: 577.4 ps | run 028, `make clock-tree` |
-| SLVT share | at most 35% | 7.08% of the final netlist's cells after the ECO stage's swaps (run 037: 7.17%, release 1.0: 6.85%) | run 039, scripts/check_vt_share.py |
-| Starting utilization | 54% | 55.74% on the frozen outline with the four mends after freeze (55.07% before them, 53.99% in run 019); 54.0% without synthesis's buffers (run 036, taken back for global route's congestion); 59.4% after routing in release 1.0 (sign-off) | run 040 (75a3dd7), `make utilization` |
-| Static IR drop at 1.25 x virus power | 3% per rail (sign-off: 2.4% at the virus power) | sign-off at the virus power: 2.30% VDD (16.1 mV), 2.09% VSS in run 037 as in release 1.0, worst at the register-file macros' pins; 2.87% and 2.60% at 1.25 times by linear scaling (doc/ir_report.rst, release 1.0) | run 037; run 028 (c1b513c) |
-| Cells | 104,000 ceiling, about 52,000 planned | 103,059 after synthesis; 95,053 logic cells in the final netlist, buffers and ties aside (sign-off size); 121,180 placed cells | run 028 |
+| SLVT share | at most 35% | 7.02% of the final netlist's 131,665 standard cells after the ECO stage's swaps (run 039: 7.08%, release 1.0: 6.85%) | run 041, scripts/check_vt_share.py |
+| Starting utilization | 54% | 55.74% on the frozen outline with the four mends after freeze (55.07% before them, 53.99% in run 019); 54.0% without synthesis's buffers (run 036, taken back for global route's congestion); 59.4% after routing in release 1.0 (sign-off) | run 040 (75a3dd7) and run 041, `make utilization` |
+| Static IR drop at 1.25 x virus power | 3% per rail (sign-off: 2.4% at the virus power) | sign-off at the virus power: 2.33% VDD (16.3 mV), 2.09% VSS, worst at the register-file macros' pins; 2.91% and 2.62% at 1.25 times by linear scaling (doc/ir_report.rst) | run 041 (dc3cce3) |
+| Cells | 104,000 ceiling, about 52,000 planned | 106,377 after synthesis and 97,992 logic cells, buffers and ties aside, 21,130 registers (sign-off size); 131,665 standard cells in the final netlist | run 041 |
 
-Power on the virus workload at TT is 129.3 mW, 86.2 mW of it in the macros (sign-off, run 028). The macros' power
+Power on the virus workload at TT is 131.3 mW, 86.2 mW of it in the macros (sign-off, run 041). The macros' power
 and IR figures rest on the power stated for them, and timing figures that involve the SRAMs on their
 typical-only Liberty views with a 10% derate. Flow figures before routing rest on placement parasitics.
 
@@ -103,25 +108,21 @@ Closed on this commit: the specification, interface and integration notes (doc/)
 testbench with every model counterexample replayed and a directed case for each defect that those changes mend,
 mutants and coverage above their bars, the constraints for func, scan_shift and mbist, and the unit tests and four-state reset simulation in
 CI. The flow from synthesis to the GDS and the hand-off views was built from an empty build folder by release
-1.0 and run 038; runs 040 and 041 repeat it on this commit's RTL as far as their records say.
+1.0 and run 038, and for this commit's RTL by run 041 (a clean checkout of 915bae1, whose later stages ran by
+content key with the flow of the commits that its record names), whose whole sign-off ends in SIGNOFF PASS.
 
-Open, each listed in signoff/pending where it is a miss:
+Open, each listed in signoff/pending:
 
-- the layout of this RTL: run 041 reaches global route without overflow at +19.7 ps of setup and +18.0 ps of
-  hold (flow's view) and repeats from a clean checkout, its detailed route leaves one M3 spacing violation, and
-  its ECO stage reads +3.2 ps of setup and +4.7 ps of hold on the route SPEF; the route repair that `make eco`
-  ends with stops on two pins without access (DRT-1231) after its first pass found up to 27 violations that the
-  route had not listed, so `make final` fails, and the GDS, the whole sign-off and the own checks after the GDS
-  (scan shift simulation, SLVT share and clock tree) have not run on it;
-- the allowed skew between the `core_clk` and `cfg_clk` pins, which the constraints hold at 25 ps in either
-  direction (doc/integration.rst), has no sign-off slack of this RTL to confirm it yet; on run 041's global
-  route the register paths between the clocks keep +18.5 ps and +23.3 ps of hold at FF beyond it;
-- the core_clk skew: 54.4 ps at SS on run 039's sign-off SPEF against 50 (best 53.7 ps in run 037; insertion met
-  at 389.3 ps), on the earlier RTL; on run 041's route SPEF the ECO stage's clock balance ends at 63.7 ps, with the
-  latest sink at 403.1 ps against 400;
+- the core_clk tree at SS on run 041's sign-off SPEF: 63.6 ps of skew against 50 and its latest register at
+  403.1 ps against 400, after the ECO stage's clock balance, which left 314 sinks outside its window (run 039, on
+  the RTL before the four mends: 54.4 ps and 389.3 ps);
 - the starting utilization, 55.74% against 54% within one point, which CI reports as a listed miss on its own.
 
-The routed wires still cost setup against global route: 59.1 ps in run 037, 84 ps in release 1.0. Run 029 traces that to the global router's
+The allowed skew between the `core_clk` and `cfg_clk` pins, which the constraints hold at 25 ps in either
+direction, is met with room on run 041's sign-off parasitics: the register paths between the clocks keep +24.5 ps
+and +13.1 ps of hold at FF beyond it (doc/integration.rst).
+
+The routed wires still cost setup against global route: 59.1 ps in run 037, 61.1 ps in run 041, 84 ps in release 1.0. Run 029 traces that to the global router's
 estimate, whose layer capacitances lie about 18% below the extraction's, so every repair before routing works on
 low loads; `scripts/fit_layer_rc.py` fits the values from a routed block (flow/layer_rc.tcl, generated from run
 025), and every stage from placement on uses them from commit 679ed9a (with the platform's resistance from
@@ -164,7 +165,7 @@ Of the verification:
 - Three mutants survive with a written argument (doc/specification.rst, verification plan). The virus run's power
   window includes its setup and drain cycles.
 - The four-state reset simulation runs on the RTL, converted by Yosys, and not on a netlist.
-- No test of the scan shift simulation runs in CI. It last ran on run 038's final netlist, and passed.
+- No test of the scan shift simulation runs in CI. It last ran on run 041's final netlist, and passed.
 - Sign-off's DRC deck samples 126 of the die's 630 windows, so it cannot show on its own that a layout is clean;
   the routing check and LVS read every net.
 
@@ -175,8 +176,13 @@ Of the flow and the layout:
   2 h 26 min). Neither the thread count nor the allocator changes the memory (runs 022 to 035), and an ECO route
   costs about as much (27.1 GB a tenth into its first pass for 125 cleared nets, run 035; 39.8 GB a fifth into it
   for one net, run 041), so the timing ECO does not route, and the route repair runs only where the route left
-  violations, alone on the machine.
-- Run 039 met setup at sign-off by +3.0 ps, the ECO stage's margin: the repost queue's `behind` paths read
+  violations, alone on the machine: on run 041 it took 47.8 GB and 51 min 38 s for three nets.
+- The route repair's first attempt on run 041's ECO database stopped after 17 min 54 s on two scan-enable pins
+  without access point (DRT-1231), whose wires it had kept, so `make eco` from an empty build folder runs it twice
+  (flow/eco_route.sh). Its first pass then found 61 violations in tiles across the block around three rerouted
+  nets, which its later passes cleared; where they lay and why the router finds no access to those pins were not
+  traced.
+- Runs 039 and 041 met setup at sign-off by +3.0 ps and +3.1 ps, the ECO stage's margin. In run 039 the repost queue's `behind` paths read
   +35.7 ps or more at global route and -47.1 ps after routing, and the ECO's threshold-voltage swaps and two clock
   moves recovered the rest. A route that loses more on those paths leaves a miss that only a new global route can
   repair.
@@ -192,8 +198,10 @@ Of the flow and the layout:
   against +27.6 ps), so the chains stay, and the repost queue's select still passes six buffers in series.
 - The ECO stage moves a cell one or two threshold-voltage steps only, so a miss on a path whose cells are at the
   end of the ladder needs another stage's repair. Its clock moves for setup are judged by the timing margins and
-  the clock slew, not by the skew target, and its clock balance is greedy: it stops at about 54 ps because the
-  macro clock pins are the earliest sinks and their leaves may not go slower past 72 ps of slew at SS.
+  the clock slew, not by the skew target, and its clock balance is greedy: it stopped at about 54 ps on the RTL
+  before the four mends because the macro clock pins are the earliest sinks and their leaves may not go slower
+  past 72 ps of slew at SS, and at 63.6 ps in run 041, with 314 sinks outside its window and the latest behind a
+  clock gate that is SL already.
 - Each sink's early arrival at SS lies about 18.6 ps under its late one without derates, from the input
   capacitance ranges of the kit's Liberty views (run 037), and `make clock-tree` takes skew as the latest late
   arrival less the earliest early one, so that difference is part of every skew figure.
@@ -211,7 +219,7 @@ Of the flow and the layout:
   169), so no tool installed here reads it back. It is zero-delay activity without glitches.
 - The sign-off lock check reads the locked limits' source beside the checkout, so a run made in a worktree
   elsewhere reports it not applicable.
-- CI took 3,200 s on the last landing, over its 20-minute aim. `make place` is most of it: in the rebuild of
+- CI took 2,330 s on the last landing (2,830 s and 3,200 s before it), over its 20-minute aim. `make place` is most of it: in the rebuild of
   run 041, synthesis took 4 minutes and placement 27 on four threads, while CI's functional sign-off steps, run
   at `-j 8` beside that rebuild, took 943 s. Without synthesis's buffers placement took 827 s on the earlier RTL,
   but global route then congested (run 036b).
@@ -235,8 +243,8 @@ detailed placement (`make place`), the floorplan and scan check (`make check-flo
 failed`. A failing step whose name begins a row of signoff/pending is reported as a listed miss and does not fail
 CI. Today that is the utilization step alone. The floorplan and scan check judges the core outline, the macros'
 places and orientations, the keep-outs, the pin sides, the routing layers and the scan chains, and fails CI on any
-of them (it fails on a placed database with one posted-table macro turned from MY to R0). CI took 2,830 s and
-3,200 s on the two landings before this commit, over its 20-minute aim.
+of them (it fails on a placed database with one posted-table macro turned from MY to R0). CI took 2,330 s on
+the landing before this commit, over its 20-minute aim.
 
 Other targets:
 
@@ -247,7 +255,7 @@ Other targets:
 | `make model` | the Murphi models of the match rules and the match pipeline (about 3 minutes) |
 | `make reset-x` | four-state reset simulation of the RTL in Icarus, both resets at their minimum length (45 s on commit ade8917) |
 | `make synth floorplan place cts grt route eco final views` | the flow stages, each rebuilt when its inputs' content changes |
-| `make eco` | ECO on the routed database: a clock balance by threshold-voltage swaps in the core_clk tree for its skew and insertion targets (`eco_clock.odb`), then swaps for the last clock-slew, slew, setup and hold misses (hold at FF, then at SS) on the extracted parasitics with every wire kept (`eco.odb`), a report of its timing in a session of its own, and a route repair that routes the nets of the detailed route's last violations again (`eco_route.odb`, which `make final` reads) |
+| `make eco` | ECO on the routed database: a clock balance by threshold-voltage swaps in the core_clk tree for its skew and insertion targets (`eco_clock.odb`), then swaps for the last clock-slew, slew, setup and hold misses (hold at FF, then at SS) on the extracted parasitics with every wire kept (`eco.odb`), a report of its timing in a session of its own, and a route repair that routes the nets of the detailed route's last violations again, and where the router stops on pins without access point (DRT-1231) those pins' nets as well, in up to three attempts (flow/eco_route.sh; `eco_route.odb`, which `make final` reads) |
 | `make ir-estimate` | static IR estimate on the placed database with the bump sources |
 | `make congestion-map`, `make ir-map` | the congestion map of the global-routed database; IR drop maps from the last sign-off run's voltages |
 | `make own-checks` | scan shift simulation, SLVT share, utilization and clock tree targets on the final database |
@@ -259,7 +267,7 @@ Other targets:
 | `make signoff` | every stage to GDS and the views, then the whole sign-off run and the project's own checks |
 
 `make signoff` runs sign-off with `--record`, which writes the run's main figures to runs/signoff.csv (generated;
-the committed copy is from run 033's sign-off at commit a051ed7); sign-off's record check compares a later run with them. Build results go to
+the committed copy is from run 041's sign-off, final database of the flow at commit dc3cce3); sign-off's record check compares a later run with them. Build results go to
 `build/`. Don't use `make -n`: some recipes run sub-makes, which make then executes.
 
 ## Tools
