@@ -1116,8 +1116,9 @@ crossed a register file, so each rail was fed at one end and every via under tha
 current: sign-off read 3.42% on VDD and 3.16% on VSS at their supply terminals in run 019, against 1.96% at the
 worst standard cell. The budget below M8 therefore gives a register file's rails and vias the same 7.0 mV as the
 straps, and the grid puts M5 at 1.35 um and M6 at 2.7 um over both register files, so that six straps of each net
-cross each macro (264 M4 to M5 vias a net, against 44). The posted banks keep M5 and M6 at 2.7 um. The drop with
-these straps has not yet been read by sign-off.
+cross each macro (264 M4 to M5 vias a net, against 44). The posted banks keep M5 and M6 at 2.7 um. With these
+straps sign-off read 2.33% on VDD and 2.09% on VSS in run 041, worst at the register files' supply pins
+(*Waitara-RME static IR drop*).
 
 Clock trees
 ~~~~~~~~~~~
