@@ -314,7 +314,7 @@ and the four-state reset simulation. Sign-off ended after 7,052 s::
    figures: ... power_mw=131.26 period_ns=1.25 setup_slack_ns=0.003148 hold_slack_ns=0.007631 ...
    SIGNOFF PASS waitara_rme: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The lock check, run alone on the same commit's limits in the main checkout beside the locked ones
+The lock check, run alone on the same commit's limits in a checkout beside the locked limits' source
 (``signoff run --only lock``, an ``--out`` of its own), passed 2 of 2 items. Its timing reports
 (``timing/MODE/CORNER``), worst slack:
 

@@ -25,7 +25,7 @@ its own extraction), 879d6c8 for the ECO stage (clock balance and threshold-volt
 where the router stops on a pin without access point (DRT-1231), the nets of those pins too; it ended with no
 violation. `make signoff` then gave:
 
-- sign-off: SIGNOFF PASS, 27 checks passed (lock passed alone in the main checkout), setup +3.1 ps at SS and
+- sign-off: SIGNOFF PASS, 27 checks passed (the lock check, not applicable in that checkout, passed alone in one beside the locked limits' source), setup +3.1 ps at SS and
   hold +7.6 ps at FF in every mode, no slew or capacitance miss, DRC, LVS and the routing check clean, IR 2.33% on
   VDD and 2.09% on VSS against 2.4%;
 - own checks: scan shift through all 32 chains, SLVT share (7.02%) and the four-state reset simulation pass; the
@@ -33,9 +33,10 @@ violation. `make signoff` then gave:
   starting utilization is 55.74% against 54% within one point;
 - `make check-views` passed on the hand-off views.
 
-Run 039 (runs/039-fanout-split-clock-moves.rst) is the last routed layout of the RTL before the four mends. Its sign-off met setup (+3.0 ps at SS),
-hold (+2.8 ps at FF) and every slew and capacitance limit in every mode and corner, and 23 other checks had passed
-when its record was written, LVS, DRC, clocks and IR (2.30% on VDD) among them. Its routing check, its verdict and
+Run 039 (runs/039-fanout-split-clock-moves.rst) is the last routed layout of the RTL before the four mends. Its
+sign-off met setup (+3.0 ps at SS), hold (+2.8 ps at FF) and every slew and capacitance limit in every mode and
+corner, and 23 other checks had passed when its record was written, LVS, DRC, clocks and IR (2.30% on VDD) among
+them. Its routing check, its verdict and
 three of its own checks did not end, and it took synthesis to the tree from run 038's build folder by content key.
 
 Release 1.0 is run 028 (runs/028-release-1.0.rst), `make signoff` and `signoff run --release` in a clean checkout
