@@ -1264,7 +1264,13 @@ following. Directed cases 1 to 9 are described in tests/cases/directed_cases.txt
        ``BIST_STUCK`` does that on the final netlist (*Waitara-RME integration notes*).
    * - ``reset_core`` and ``reset_cfg``
      - the reset tests below, the session after a core reset, and the release of a core reset edge by edge in both
-       ``cfg_clk`` phases against the edges given in *Waitara-RME interface* (case 4)
+       ``cfg_clk`` phases against the edges given in *Waitara-RME interface* (case 4). In every run the bench fails an
+       OKAY answer to an AXI4-Lite access that the slave took before a core reset (a write from its first half) and
+       had not answered when the reset fell. ``reset_core`` takes the address of one write and the data of another
+       before a core reset, and their other halves after the sweep: each must be answered SLVERR and leave the
+       register at zero. It also resets the core while a read waits behind a write, and fails unless at least one
+       such read was cut. Last, it holds ``cfg_bready`` low from before a core reset until after the sweep, so
+       that a read taken with a write waits until the core is ready again; that read must be answered SLVERR.
    * - ``wrap``
      - both number counters preset near 2^40, order across the wrap, the order window log
    * - ``workload`` with ``+mix=virus``

@@ -174,6 +174,10 @@ module waitara_rme_tb;
   longint core_reset_time_cycle = -1;
   bit     write_open_at_reset = 0;
   bit     write_answered_at_reset = 0;
+  // Set when a core reset falls on an access that the slave has accepted, in part for a write,
+  // and not yet answered; the interface then requires SLVERR
+  bit     write_cut_by_core_reset = 0;
+  bit     read_cut_by_core_reset = 0;
 
   // Header builders
   logic [15:0] next_rts_handle = 16'h0100;
@@ -727,11 +731,16 @@ module waitara_rme_tb;
   logic [7:0]  counter_select_shadow = '0;
   longint      last_write_accept_cycle = 0;
   longint      last_read_accept_cycle = 0;
+  longint      first_write_part_cycle = 0;
+  bit          write_part_taken = 0;
+  bit          read_taken = 0;
   bit          write_bvalid_seen = 0;
+  bit          read_rvalid_seen = 0;
   longint      last_response_cycle = 0;
   longint      answer_stall_cycles = 0;
   longint      answer_stall_at_release = 0;
   int          bready_pct = 70;
+  bit          bready_hold = 0;
   int          rready_pct = 70;
 
   function automatic logic [31:0] merge(logic [31:0] old_value, logic [31:0] data, logic [3:0] strb);
@@ -793,6 +802,9 @@ module waitara_rme_tb;
     int guard = 0;
     int waited = 0;
     resp = -1;
+    write_part_taken = 0;
+    write_bvalid_seen = 0;
+    write_cut_by_core_reset = 0;
     @(posedge cfg_clk);
     @(negedge core_clk);
     if (!cfg_rst_n) return;
@@ -809,10 +821,15 @@ module waitara_rme_tb;
         @(negedge core_clk);
         cfg_awvalid = 0;
         cfg_wvalid = 0;
+        write_part_taken = 0;
         return;
       end
       if (cfg_awvalid && cfg_awready) aw_done = 1;
       if (cfg_wvalid && cfg_wready) w_done = 1;
+      if ((aw_done || w_done) && !write_part_taken) begin
+        write_part_taken = 1;
+        first_write_part_cycle = cycle;
+      end
       if (aw_done && w_done) begin
         write_taken(addr, data, strb);
         last_write_accept_cycle = cycle;
@@ -833,11 +850,12 @@ module waitara_rme_tb;
     end
     guard = 0;
     write_bvalid_seen = 0;
-    cfg_bready = chance(bready_pct);
+    cfg_bready = chance(bready_pct) && !bready_hold;
     forever begin
       @(posedge cfg_clk);
       if (!cfg_rst_n) begin
         axi_write_open = 0;
+        write_part_taken = 0;
         @(negedge core_clk);
         cfg_bready = 0;
         return;
@@ -846,21 +864,27 @@ module waitara_rme_tb;
       if (cfg_bvalid && cfg_bready) begin
         resp = cfg_bresp;
         last_response_cycle = cycle;
+        if (write_cut_by_core_reset && resp != 2)
+          fail($sformatf("write to %h taken before a core reset and unanswered at it answered %0d, not SLVERR", addr, resp));
         break;
       end
       @(negedge core_clk);
-      cfg_bready = chance(bready_pct);
+      cfg_bready = chance(bready_pct) && !bready_hold;
       if (++guard > AXI_TIMEOUT) fail($sformatf("AXI4-Lite write to %h not answered", addr));
     end
     @(negedge core_clk);
     cfg_bready = 0;
     axi_write_open = 0;
+    write_part_taken = 0;
   endtask
 
   task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output int resp);
     int guard = 0;
     resp = -1;
     data = 'x;
+    read_taken = 0;
+    read_rvalid_seen = 0;
+    read_cut_by_core_reset = 0;
     @(posedge cfg_clk);
     @(negedge core_clk);
     if (!cfg_rst_n) return;
@@ -876,6 +900,7 @@ module waitara_rme_tb;
       end
       if (cfg_arready) begin
         last_read_accept_cycle = cycle;
+        read_taken = 1;
         break;
       end
       @(negedge core_clk);
@@ -891,14 +916,18 @@ module waitara_rme_tb;
       @(posedge cfg_clk);
       if (!cfg_rst_n) begin
         axi_read_open = 0;
+        read_taken = 0;
         @(negedge core_clk);
         cfg_rready = 0;
         return;
       end
+      if (cfg_rvalid) read_rvalid_seen = 1;
       if (cfg_rvalid && cfg_rready) begin
         resp = cfg_rresp;
         data = cfg_rdata;
         last_response_cycle = cycle;
+        if (read_cut_by_core_reset && resp != 2)
+          fail($sformatf("read of %h taken before a core reset and unanswered at it answered %0d, not SLVERR", addr, resp));
         break;
       end
       @(negedge core_clk);
@@ -908,6 +937,7 @@ module waitara_rme_tb;
     @(negedge core_clk);
     cfg_rready = 0;
     axi_read_open = 0;
+    read_taken = 0;
   endtask
 
   task automatic reg_write(logic [15:0] addr, logic [31:0] data, logic [3:0] strb = 4'hf);
@@ -996,6 +1026,8 @@ module waitara_rme_tb;
     core_reset_time_cycle = cycle;
     write_open_at_reset = axi_write_open;
     write_answered_at_reset = cfg_bvalid || write_bvalid_seen;
+    if (write_part_taken && !(cfg_bvalid || write_bvalid_seen)) write_cut_by_core_reset = 1;
+    if (read_taken && !(cfg_rvalid || read_rvalid_seen)) read_cut_by_core_reset = 1;
     model.reset();
     active.delete();
     gen_clear();
@@ -3672,7 +3704,38 @@ module waitara_rme_tb;
   endtask
 
   // Core reset alone
+  // A write to TRIGGER[8] and a read of ID presented together, with a core reset after the given
+  // number of core cycles. With hold, cfg_bready stays low from the start until after the sweep.
+  task automatic write_and_read_across_reset(int offset, bit hold, output int resp, output int read_resp, output bit read_cut);
+    logic [31:0] data;
+    logic [31:0] value = $urandom;
+    reg_read(ADDR_ID, data);
+    fork
+      axi_write(ADDR_TRIGGER + 16'h20, value, 4'hf, resp);
+      axi_read(ADDR_ID, data, read_resp);
+      begin
+        bready_hold = hold;
+        wait_cycles(offset);
+        core_reset_pulse();
+        if (hold) wait_cycles(SWEEP_CYCLES + 60);
+        bready_hold = 0;
+      end
+    join
+    if ((resp != 0 && resp != 2) || (read_resp != 0 && read_resp != 2)) fail($sformatf("accesses cut by a core reset answered %0d and %0d", resp, read_resp));
+    if (read_resp == 0 && data != ID_VALUE) fail($sformatf("read cut by a core reset returned %h", data));
+    read_cut = read_cut_by_core_reset;
+    wait_core_ready();
+    reg_read(ADDR_TRIGGER + 16'h20, data);
+    if (data != 0 && !(resp == 0 && data == value)) fail($sformatf("TRIGGER[8] reads %h after a write answered %0d", data, resp));
+    trigger_shadow[8] = data;
+    model.trigger_desc[8] = data;
+    open_session();
+  endtask
+
   task automatic test_reset_core();
+    int reads_cut;
+    int read_resp;
+    bit read_cut;
     armed_t old_gets [$];
     logic [7:0] old_session;
     logic [31:0] data;
@@ -3756,46 +3819,42 @@ module waitara_rme_tb;
       note($sformatf("core reset during %s transfers done", is_read ? "read" : "write"));
     end
 
-    note("write address taken before a core reset, data after the sweep");
-    begin
-      logic [31:0] value = 32'h0bad_cafe;
+    // A write counts as accepted once either half is taken: the other half, taken after the sweep,
+    // must be answered SLVERR and must leave the register at its reset value
+    for (int data_first = 0; data_first < 2; data_first++) begin
+      logic [31:0] value = data_first ? 32'h0dea_dbee : 32'h0bad_cafe;
+      string half = data_first ? "data" : "address";
+      note($sformatf("write %s taken before a core reset, the other half after the sweep", half));
       fork
-        axi_write(ADDR_TRIGGER + 16'h1c, value, 4'hf, resp, 120);
+        axi_write(ADDR_TRIGGER + 16'h1c, value, 4'hf, resp, data_first ? -120 : 120);
         begin
           wait_cycles(12);
           core_reset_pulse();
         end
       join
-      if (resp != 0 && resp != 2) fail($sformatf("split write across a core reset answered %0d", resp));
-      reg_check(ADDR_TRIGGER + 16'h1c, 32'hffff_ffff, resp == 0 ? value : 32'h0, "split write across a core reset");
-      note($sformatf("split write across a core reset answered %s", resp == 0 ? "OKAY" : "SLVERR"));
-      trigger_shadow[7] = resp == 0 ? value : 32'h0;
-      model.trigger_desc[7] = trigger_shadow[7];
+      if (!(first_write_part_cycle < core_reset_time_cycle))
+        fail($sformatf("split write: the %s was not taken before the core reset", half));
+      if (resp != 2) fail($sformatf("split write with its %s taken before a core reset answered %0d, not SLVERR", half, resp));
+      reg_check(ADDR_TRIGGER + 16'h1c, 32'hffff_ffff, 32'h0, "split write across a core reset");
+      trigger_shadow[7] = 32'h0;
+      model.trigger_desc[7] = 32'h0;
       open_session();
     end
 
     note("read and write taken together, core reset while the second waits");
+    reads_cut = 0;
     for (int offset = 0; offset < 12; offset++) begin
-      int read_resp;
-      logic [31:0] value = $urandom;
-      reg_read(ADDR_ID, data);
-      fork
-        axi_write(ADDR_TRIGGER + 16'h20, value, 4'hf, resp);
-        axi_read(ADDR_ID, data, read_resp);
-        begin
-          wait_cycles(offset);
-          core_reset_pulse();
-        end
-      join
-      if ((resp != 0 && resp != 2) || (read_resp != 0 && read_resp != 2)) fail($sformatf("accesses cut by a core reset answered %0d and %0d", resp, read_resp));
-      if (read_resp == 0 && data != ID_VALUE) fail($sformatf("read cut by a core reset returned %h", data));
-      wait_core_ready();
-      reg_read(ADDR_TRIGGER + 16'h20, data);
-      if (data != 0 && !(resp == 0 && data == value)) fail($sformatf("TRIGGER[8] reads %h after a write answered %0d", data, resp));
-      trigger_shadow[8] = data;
-      model.trigger_desc[8] = data;
-      open_session();
+      write_and_read_across_reset(offset, 0, resp, read_resp, read_cut);
+      reads_cut += read_cut;
     end
+    if (reads_cut == 0) fail("no read was taken before a core reset and left unanswered at it");
+
+    // With the write's response held through the reset and the sweep, the read behind it
+    // can be issued only when the core is ready again, and must still be refused
+    note("read waiting behind a held write response through a core reset and the sweep");
+    write_and_read_across_reset(8, 1, resp, read_resp, read_cut);
+    if (!read_cut) fail("held response: the read was not taken before the core reset, or was answered before it");
+    if (read_resp != 2) fail($sformatf("held response: read taken before the core reset answered %0d, not SLVERR", read_resp));
 
     note("core reset with test_mode set, the synchronizers bypassed");
     test_mode = 1;

@@ -11,8 +11,8 @@ with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99
 
 The whole sign-off of run 041 ends in **SIGNOFF PASS**, and two of the specification's targets that sign-off
 does not measure are missed: the core_clk tree's skew and insertion delay, and the starting utilization
-(signoff/pending). This file's text comes from the commit that lands run 041's sign-off, and each figure names
-the run and commit that made it.
+(signoff/pending). This file's layout and sign-off figures come from run 041, and each figure names the run and
+commit that made it; the testbench has changed since (Known weaknesses).
 
 This commit's RTL carries four mends made after freeze (below), and its constraints derate the macros' setup and
 hold times and budget the skew between the two clock pins. Run 041 (runs/041-pocket-density-cap.rst) is its
@@ -166,6 +166,9 @@ Of the verification:
 - Three mutants survive with a written argument (doc/specification.rst, verification plan). The virus run's power
   window includes its setup and drain cycles.
 - The four-state reset simulation runs on the RTL, converted by Yosys, and not on a netlist.
+- The bench's check that an AXI4-Lite access cut by a core reset is answered SLVERR, and the `reset_core` sections
+  that split a write and hold a write response across a core reset, came after run 041's sign-off: its gate-level
+  simulation ran the earlier bench, and they have run on the RTL only.
 - No test of the scan shift simulation runs in CI. It last ran on run 041's final netlist, and passed.
 - Sign-off's DRC deck samples 126 of the die's 630 windows, so it cannot show on its own that a layout is clean;
   the routing check and LVS read every net.
