@@ -120,25 +120,63 @@ foreach inst [$block getInsts] {
 puts "cts: $clones clock gate clones"
 detailed_placement
 
+# Put core_clk's directly clocked registers behind leaf buffers of their own, at most 12 within 30 um, before the
+# tree, so that every register is one cell below a tree leaf, as the registers behind the clock gates are, and the
+# tree builder balances the load that its leaves will drive
+# Inserted after the tree, these buffers left the leaves that had driven the registers far lighter than the gates'
+# leaves, which arrived up to 87 ps apart at SS on placement parasitics, 108 ps at the registers. BUFx5 is not in
+# the tree's buffer list, because the tree builder skips a clock net that already drives one of its own buffers.
+set root_nets {}
+foreach port {core_clk cfg_clk} {
+  lappend root_nets [[[$block findBTerm $port] getNet] getName]
+}
+set core_root [lindex $root_nets 0]
+set loads {}
+foreach iterm [[$block findNet $core_root] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[string match *DFF* $master] || [string match SDF* $master]} {
+    lappend loads [concat [[$iterm getInst] getLocation] $iterm]
+  }
+}
+set units [$block getDbUnitsPerMicron]
+set leaf_buffers 0
+foreach group [split_loads $loads 12 [expr {30 * $units}]] {
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $group {
+    set iterm [lindex $load 2]
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    incr sum_x [lindex $load 0]
+    incr sum_y [lindex $load 1]
+  }
+  set x [expr {double($sum_x) / [llength $group] / $units}]
+  set y [expr {double($sum_y) / [llength $group] / $units}]
+  insert_buffer -buffer_cell BUFx5_ASAP7_75t_L -net [get_nets $core_root] -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_match_$leaf_buffers
+  incr leaf_buffers
+}
+puts "cts: $leaf_buffers leaf buffers for directly clocked registers"
+detailed_placement
+
 # Build the core_clk and cfg_clk trees
 # BUFx12 and BUFx8 drive the trunk across the 300 um core and over the macro row and keep the clock pins under
 # 60 ps of slew. BUFx6f and BUFx4f are offered for the small branches behind the clock gates, where a strong
 # buffer only adds input load. All are LVT like the flops, so that the tree and the registers move together
 # across corners.
-# Build trees on the two clock pins' nets alone, so that each gate clone drives its registers without a subtree of
-# its own; the balancing below then aligns the gated registers with the ungated ones
+# Build trees on the two clock pins' nets alone, so that each gate clone and leaf buffer drives its registers
+# without a subtree of its own
+# Leaves of at most 16 sinks within 30 um keep the leaf buffers' delay alike: at 24 within 40 um a BUFx16f leaf took
+# 51 to 90 ps at SS on placement parasitics, and its slew slowed the clock gates behind it.
 estimate_parasitics -placement
-set root_nets {}
-foreach port {core_clk cfg_clk} {
-  lappend root_nets [[[$block findBTerm $port] getNet] getName]
-}
 clock_tree_synthesis \
   -clk_nets $root_nets \
   -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 30 \
   -balance_levels \
   -repair_clock_nets \
   -no_insertion_delay
@@ -148,7 +186,7 @@ report_cts
 source flow/clock_place.tcl
 puts "cts: [place_clock_buffers $root_nets 0] tree buffers moved to their sinks' side of a macro"
 
-# Collect the leaf nets of an ungated tree below a clock source net
+# Collect the tree's leaf nets below a clock source net: those that drive registers or their leaf buffers
 proc register_leaf_nets {source_net} {
   set leaves {}
   set pending [list $source_net]
@@ -163,7 +201,9 @@ proc register_leaf_nets {source_net} {
       if {![$iterm isInputSignal]} continue
       set master [[$iterm getInst] getMaster]
       set name [$master getName]
-      if {[string match BUF* $name]} {
+      if {[string match clock_match_* [[$iterm getInst] getName]]} {
+        set drives_register 1
+      } elseif {[string match BUF* $name]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
         }
@@ -221,16 +261,9 @@ dict for {iterm net_name} $macro_clock_nets {
 detailed_placement
 estimate_parasitics -placement
 
-# Give the registers on each leaf a buffer of their own, so that they arrive one cell below the leaf like the
-# registers behind the clock gates, which arrived 35 ps later at the median (run 023)
-# Padding the early leaves to a common arrival instead raised the mean by 45 ps and the latest by 62 ps (run 022).
 set_propagated_clock [all_clocks]
 source flow/clock_balance.tcl
 report_clock_spread core_clk "after the tree"
-puts "cts: [buffer_direct_registers core_clk BUFx4f_ASAP7_75t_L] leaf register groups buffered"
-detailed_placement
-estimate_parasitics -placement
-report_clock_spread core_clk "after the leaf buffers"
 
 # Read the constraints again so that the port budgets count from the built tree
 set ::clock_tree_built 1
