@@ -1124,14 +1124,17 @@ Clock trees
 ~~~~~~~~~~~
 
 There is one ``core_clk`` tree and one ``cfg_clk`` tree. Clock wires are estimated on M5, whose resistance is
-19 ohm/um against the platform's default of 51, so that the tree is built for the layer it will use. The macro
-clock pins are disconnected before CTS and hung on the register tree afterwards, each on a leaf buffer of the
-channel registers that drive its inputs. The macros and those registers are then balanced, and the macro inputs
-need few hold buffers.
+19 ohm/um against the platform's default of 51, so that the tree is built for the layer it will use. Every
+``core_clk`` register is one cell below a tree leaf. The registers behind a clock gate sit behind one of its clones,
+and before CTS the flow puts the other registers behind leaf buffers (BUFx5) of at most 12 within 30 um. The tree
+builder then sees only these cells' clock inputs, and its leaves drive at most 16 of them within 30 um, so that
+the leaves' delays stay alike. The macro clock pins are disconnected before CTS and hung on the register tree
+afterwards, each on a leaf of the channel registers that drive its inputs. The macros and those registers are then
+balanced, and the macro inputs need few hold buffers.
 
 After detailed routing, the ECO stage balances the ``core_clk`` tree by threshold-voltage swaps of its buffers
 and clock gates, with every wire kept. One step moves a sink by about 5 ps (L to SL) or 9 ps (L to R) for each
-BUFx16f level above it, so a tree of nine levels can be moved by more than its spread. The swaps are chosen on
+BUFx16f level above it, so a tree of eight levels can be moved by more than its spread. The swaps are chosen on
 the extracted wires at SS, as the targets below are measured, and a leaf whose sinks would read over 72 ps of
 slew at SS is not made slower.
 

@@ -97,4 +97,6 @@ Run    Commit or state    Stage reached                       WNS      TNS      
 041    879d6c8            Route repair, stopped on DRT-1231   n/a      n/a      n/a       n/a       n/a        34,778
 041    dc3cce3            Route repair (eco_route.odb)        n/a      n/a      n/a       n/a       0          34,778
 041    dc3cce3            Sign-off, whole (SIGNOFF PASS)      +3.1     0        +7.6      n/a       0          34,778
+042    9198d44            CTS tree, run 041's tree again      n/a      n/a      n/a       n/a       n/a        33,906
+042    11c46fa            CTS tree (leaf buffers first)       -25.1    -1.38    -0.7      n/a       n/a        33,708
 =====  =================  ==================================  =======  =======  ========  ========  =========  ==========

@@ -12,7 +12,10 @@ with a 1.25 ns core clock, a 2.5 ns AXI4-Lite clock, 14 SRAM macros and about 99
 The whole sign-off of run 041 ends in **SIGNOFF PASS**, and two of the specification's targets that sign-off
 does not measure are missed: the core_clk tree's skew and insertion delay, and the starting utilization
 (signoff/pending). This file's layout and sign-off figures come from run 041, and each figure names the run and
-commit that made it; the testbench has changed since (Known weaknesses).
+commit that made it; the testbench has changed since (Known weaknesses). The tree stage has changed since as well:
+the core_clk registers without a clock gate now get their leaf buffers before the tree, and the tree's leaves are
+smaller. Run 042 (runs/042-leaf-buffers-before-the-tree.rst) has taken that change through the tree stage alone, so
+`make signoff` at this commit builds a layout that no run has routed or signed off yet.
 
 This commit's RTL carries four mends made after freeze (below), and its constraints derate the macros' setup and
 hold times and budget the skew between the two clock pins. Run 041 (runs/041-pocket-density-cap.rst) is its
@@ -116,7 +119,8 @@ Open, each listed in signoff/pending:
 
 - the core_clk tree at SS on run 041's sign-off SPEF: 63.6 ps of skew against 50 and its latest register at
   403.1 ps against 400, after the ECO stage's clock balance, which left 314 sinks outside its window (run 039, on
-  the RTL before the four mends: 54.4 ps and 389.3 ps);
+  the RTL before the four mends: 54.4 ps and 389.3 ps); run 042's tree stage reads 83.9 ps of spread at SS on
+  placement parasitics against run 041's 108.1 ps, and no later stage of it has been judged;
 - the starting utilization, 55.74% against 54% within one point, which CI reports as a listed miss on its own.
 
 The allowed skew between the `core_clk` and `cfg_clk` pins, which the constraints hold at 25 ps in either
