@@ -104,6 +104,17 @@ The grt stage repairs hold again to 18 ps.
    :alt: Clock nets, buffers and gates of run 042's tree stage (make layout-views LAYOUT_SOURCE=build/flow/cts.odb
          LAYOUT_TAG=_042_cts)
 
+Global route
+------------
+
+``make grt`` on this tree (four threads) reads, after the global route and before any repair::
+
+    clock_balance: global route core_clk: 20975 pins, slow arrival min 347.3 p2 365.1 mean 386.1 p98 416.9 max 439.5, spread 92.2 ps
+
+Run 041's grt stage read 107.5 ps there, with its latest register at 459.4 ps and a mean of 400.7 ps. cfg_clk reads
+a mean of 415.2 ps, as in run 041, so the two clocks' mean arrivals now lie 29.1 ps apart (run 041: 14.5 ps). The
+stage's repair had not ended when this record was written.
+
 What is left
 ------------
 
